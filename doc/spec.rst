@@ -1,0 +1,452 @@
+==================================
+Dawsonite-EVA block specification
+==================================
+
+Dawsonite-EVA collects performance events from the 16 cores of one cluster,
+merges them in timestamp order, counts correlated event pairs and raises a
+precise interrupt at the originating core when a count crosses its threshold.
+It is one flat ASAP7 block with 16 event queues (``fakeregfile_64x64``) and
+``N_MATCH`` counter stores (``fakeregfile_128x64``), signed off at 1,066 MHz
+on uclk (937.5 ps) at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) in the
+functional and scan shift modes.
+
+The ports and registers are listed in the Dawsonite-EVA interface
+specification, and what the block assumes of the chip is in the integration
+notes.
+
+Data flow
+=========
+
+.. code-block:: text
+
+   ev_data/ev_valid (evclk)          time_gray (asynchronous)
+        |                                  |
+   eva_ingress x16 ---- stamp ---- eva_timebase (evclk, uclk)
+        |                                  |
+   eva_queue x16 (write evclk, read uclk)  |
+        |                                  |
+   eva_merge_tree (15 nodes) --- floors ---+
+        |
+   root register (uclk)
+        |
+   eva_matcher x N_MATCH (M1..M5) --- eva_regs (rclk/uclk)
+        |
+   eva_trigger --- trig_irq, trig_record
+
+Time base
+=========
+
+``time_gray`` is a 40-bit Gray count from the chip. We assume that it changes
+by one step at a time, at most once per 937.5 ps, and wraps at 2^40. All
+times in this document are in time-base steps, and all stamp arithmetic is
+modulo 2^40.
+
+``eva_timebase`` has one two-flop synchronizer on ``time_gray`` in evclk and
+one in uclk, both at the west edge, each followed by a Gray-to-binary
+register. Because the input changes one bit at a time and the bits arrive
+within 100 ps of each other, every sample is the Gray code of either the old
+or the new time.
+
+- evclk time: synchronizer (2 stages), binary register, one band register for
+  each of the north and south rows, and a time register in each ingress unit.
+  The stamp of a packet whose port register loads at evclk edge k is the
+  value of ``time_gray`` sampled by the first synchronizer stage at edge
+  k - 4. Every port has the same offset.
+- uclk time: synchronizer (2 stages) and binary register. The uclk time
+  valid in the cycle after edge n is the value sampled at edge n - 2.
+
+The synchronizers and time pipelines have no reset. A reset of either domain
+leaves them running, so the time is live in the first cycle after any reset.
+They fill within 5 cycles of their clock, which each minimum reset length
+covers at power-on.
+
+Ingress and credits
+===================
+
+Each core has one ``eva_ingress`` on evclk. ``ev_data`` and ``ev_valid`` are
+registered at the pins. An event packet is 24 bits:
+
+=======  ===========
+bits     field
+=======  ===========
+23:16    event ID
+15:4     count delta
+3:0      flags
+=======  ===========
+
+A core may send a packet (``ev_valid`` high for one evclk cycle) only while it
+holds a credit, and each packet spends one. ``ev_credit`` is a one-cycle pulse
+that grants one credit, at most one per cycle. The ingress unit counts the
+credits outstanding and grants another only while the credits outstanding
+plus the entries in its queue are fewer than 64, so it never grants more
+than the free slots. The queue occupancy seen by the write side is the write
+pointer minus the synchronized read pointer, which can only overstate it.
+
+A packet is written into the queue one cycle after its port register loads,
+as a 64-bit entry (packet in bits 23:0, stamp in bits 63:24). A packet is
+dropped, and the core's drop count incremented, in two cases:
+
+- the queue side is flushing (see Resets), or
+- the queue is full, which only a core that broke the credit rule can cause.
+
+A dropped packet still spends its credit. The drop count is an 8-bit Gray
+count that saturates at 255, read through the register port.
+
+After its own reset ends, an ingress unit waits 16 evclk cycles before it
+grants its first credit. The cores must leave their own reset within 8 evclk
+cycles of the block (integration notes), so no credit pulse is lost while a
+core is still in reset. After a flush caused by a uclk reset alone the core
+keeps the credits that it holds, so the outstanding count is not cleared and
+granting resumes as soon as the flush ends.
+
+Event queues
+============
+
+Each ``eva_queue`` holds one ``fakeregfile_64x64``, written on evclk and read
+on uclk. The write and read pointers are 7 bits (6 address bits and a wrap
+bit) and cross to the other side in Gray code through ``eva_sync``. The write
+pointer register changes at the edge that writes the entry, so the entry is
+in the macro at least one uclk cycle before any read of it.
+
+The read side keeps a head buffer of 4 entries in flops. A read is issued
+when the buffer, counting reads in flight, has room and the synchronized
+write pointer differs from the read pointer. The read address is registered
+into the macro at edge n, the data arrive after edge n and are written into
+the head buffer at edge n + 1. From the tree taking an entry to the refill
+entering the buffer takes 3 cycles, one less than the buffer depth, so one
+queue can win every cycle.
+
+The leaf that a queue presents to the tree is one of:
+
+- an event: the head buffer's oldest entry;
+- a floor: the queue is empty, which means that the synchronized write
+  pointer equals the read pointer, no read is in flight and the head buffer
+  is empty;
+- nothing: the queue is refilling (not empty, head buffer empty).
+
+A floor carries the stamp (uclk time - horizon) and the leaf's core number.
+
+Merge tree
+==========
+
+``eva_merge_tree`` is a tree of 15 ``eva_merge_node`` in four levels over the
+16 leaves, with core 0 leftmost. Each node holds a two-entry output buffer.
+An item is a stamp (40 bits), a core number (4 bits), a packet (24 bits) and
+a floor bit.
+
+Order rule
+----------
+
+Item x is older than item y when the stamp difference (x - y) modulo 2^40 is
+negative (bit 39 of the 40-bit difference is set), or when the stamps are
+equal and x's core number is lower. Floors and events are ordered alike.
+Stamps that are live together are always within 2^39 of each other, which
+the time-base rate and the horizon guarantee.
+
+Node operation
+--------------
+
+A node's accept signal to its children is a register that is high when its
+buffer will have a free entry in the next cycle. In a cycle in which accept is
+high and both children present an item (event or floor), the node takes the
+older item into its buffer and pops that child. A popped floor is not removed
+from anything, since a floor is regenerated every cycle. If either child
+presents nothing the node waits. With the parent taking an item every cycle
+the buffer holds one entry and accept stays high, so each node passes one item
+per cycle and the loop from a winner to its refill spans one level.
+
+Each child's stream is sorted under the order rule (a floor is a lower bound
+on every later item of its leaf), so the tree's output is sorted.
+
+Root register and floors
+------------------------
+
+The root node's buffer is emptied into the root register in every cycle in
+which it holds an item. A floor in the root register updates the merged time
+and is then dropped. An event updates the merged time and is broadcast to
+every matcher. The merged time is the stamp of the latest item in the root
+register. It never moves backwards.
+
+An event therefore leaves the root only when no queue can still deliver an
+older one. With every queue holding data there are no floors, and the tree
+delivers one event per uclk cycle. With some cores idle their floors advance
+with uclk time, and the other cores' events follow at most (horizon + tree
+latency) steps behind.
+
+Horizon
+-------
+
+The horizon (16 bits, reset value 32) must cover the longest time from the
+sampling of a stamp to the write pointer being seen by the read side, plus
+the lag of uclk time behind the pin. That is 4 evclk cycles to the port
+register, 1 to the write, 3 uclk cycles through the pointer synchronizer and
+1 to the empty test, about 9.4 ns, against 2 uclk cycles of lag. At one step
+per 937.5 ps this is at most 11 steps, and the reset value leaves a margin of
+21 steps. A slower time base needs fewer steps. The horizon may be written
+only while no event is in flight between a port and its leaf, because a lower
+horizon could let a floor pass such an event.
+
+Matchers
+========
+
+Each ``eva_matcher`` is programmed with:
+
+- an A selector and a B selector, each an event ID and flags value with a
+  mask (a mask bit of 1 compares that bit);
+- a source-core mask for A events;
+- a mode: same-core (a B event of core c pairs with the last A event of core
+  c) or cross-core (it pairs with the last A event of any core in the mask);
+- a window (32 bits) and a bucket shift (5 bits);
+- a threshold (16 bits);
+- an increment: one per pair, or the B event's count delta.
+
+An event is an A event when it matches the A selector and its core is in the
+source-core mask. It is a B event when it matches the B selector. An event
+can be both. It is then first taken as a B event against the earlier A
+events, and then recorded as an A event.
+
+Last-A table
+------------
+
+The table holds, for each core, the stamp and a valid bit of the core's last A
+event, and one more entry for the last A event of any core in the mask (17
+entries). A valid bit is cleared by a uclk reset, by every accepted write to
+the matcher's registers, and by the ageing sweep.
+
+The ageing sweep tests one entry per cycle, in turn, against the merged time
+and clears it when (merged time - stamp) is greater than the window. Every
+later B event has a stamp at or after the merged time, so a cleared entry
+could never have paired. The sweep keeps stored stamps within the window of
+the merged time, so a stamp never aliases across the wrap. Ageing against the
+merged time and not the uclk time keeps events that the horizon delays.
+
+Pairs and counts
+----------------
+
+For a B event of core c with stamp s, the chosen last-A entry (stamp a) is
+used when valid. The difference d = (s - a) modulo 2^40 counts as a pair when
+d is at most the window. The pair adds to count[c][bucket], where bucket =
+min(d >> shift, 31). Counts are 16 bits and saturate at 65,535.
+
+The 512 counts of a matcher (16 cores, 32 buckets) are kept in its
+``fakeregfile_128x64``, four to a word. The word address is
+{c, bucket[4:2]} and the count is in bits 16 x bucket[1:0] + 15 to
+16 x bucket[1:0]. Both ports are on uclk, and every write is a full word
+with the mask pins tied high.
+
+A pair crosses the threshold when the old count is below the threshold and
+the new count is at or above it. A saturated count therefore never crosses
+again, and a threshold of 0 never fires.
+
+Pipeline
+--------
+
+Stage registers load at successive uclk edges. An event enters the root
+register at edge n.
+
+======  =====  ==================================================================
+stage   edge   work in the cycle before the edge
+======  =====  ==================================================================
+M1      n+1    selector match, source mask, last-A lookup, table update
+M2      n+2    40-bit difference, window test, bucket
+M3      n+3    counter read address at the macro
+M4      n+4    read data, same-address forward, add and saturate, write pins
+M5      n+5    threshold test
+T1      n+6    crossings of all matchers gathered at the trigger unit
+T2      n+7    pending counts, ``trig_irq``, ``trig_record``
+======  =====  ==================================================================
+
+The last-A lookup and the table update happen in the same stage, so the next
+event sees this one's update without a bypass. The counter update closes in
+one cycle. The read issued for an update at edge n+3 is taken at the same
+edge as the write of the update one ahead, and the macro returns the old word
+then, so M4 takes the word last written in place of the read data when the
+addresses are equal.
+
+Enable and configuration
+------------------------
+
+A matcher acts on events only while enabled. The enable is applied at M1, so
+events already past M1 finish. Registers other than the enable are written
+only while the matcher is disabled. A write to them while it is enabled is
+ignored (and acknowledged), and a write to the control register then takes
+only the enable bit.
+
+Counter clearing
+----------------
+
+After a uclk reset each matcher sweeps its store to zero, one word per cycle
+(128 cycles), and its enable cannot be set until the sweep ends. A clear
+command to a disabled matcher starts the same sweep, once its pipeline is
+empty. The control register shows the sweep as busy.
+
+Counter readout
+---------------
+
+A counter is read through the register port. The uclk side uses the matcher's
+read port only in a cycle in which no update reads it, takes the same-address
+forward as M4 does, and never stalls the merge. If no free cycle comes within
+64 uclk cycles the read completes with the busy bit set and no count, so that
+software can disable the matcher and retry. Software that needs a bounded
+readout time disables the matcher first. A read that is still waiting is
+abandoned, without an acknowledge, if its request is withdrawn.
+
+Trigger unit
+============
+
+All crossings in one cycle come from one event of one core, so
+``eva_trigger`` makes at most one record per cycle, at the same latency as
+the interrupt. The 32-bit record is:
+
+=======  ==========================================================
+bits     field
+=======  ==========================================================
+31:28    core
+27:22    crossing bit of each matcher (bit 22 is matcher 0; bits of
+         matchers that are not built read 0)
+21:14    event ID
+13:0     low 14 bits of the event's stamp
+=======  ==========================================================
+
+``trig_record_valid`` is high for one cycle with each record. There is no
+back-pressure.
+
+Each core has a pending count (4 bits) of triggers not yet acknowledged. A
+trigger adds one and a ``trig_ack[c]`` pulse removes one, and both in one
+cycle leave it unchanged. An acknowledge at a count of zero is ignored. A
+trigger at 15 leaves the count at 15 and sets the core's sticky overflow flag.
+``trig_irq[c]`` is high while the count is not zero. ``trig_ack`` is
+registered at the pin, so an acknowledge sampled at edge m acts at edge m+1
+with a trigger that reaches T2 at the same edge. The 16 irq registers sit
+together at the east edge.
+
+The latency from the root register to ``trig_irq`` is 7 uclk cycles, against
+the limit of 9.
+
+Register port
+=============
+
+``eva_regs`` serves a four-phase request/acknowledge port on rclk. The
+configuration and status registers live on the uclk side. A request word
+(write bit, address, data) is loaded from the pins only when a new request
+starts with the handshake idle, and is not reset, so it stays stable until
+the uclk side has seen the request level fall. The request level crosses to
+uclk through a synchronizer. The uclk side executes the request once, loads
+the read data and raises its acknowledge level, which crosses back to rclk
+and drives ``reg_ack``. When ``reg_req`` falls the levels fall in turn.
+
+Every request is idempotent, so a request that a uclk reset interrupts simply
+executes after the reset. The uclk side holds its acknowledge low while uclk
+is in reset, so the port does not acknowledge then. After an rclk reset the
+rclk side starts no request until the synchronized acknowledge is low.
+
+The merged-event counter (events loaded into the root register) and the uclk
+cycle counter are free-running 32-bit counters, cleared by a uclk reset and
+captured together by a snapshot command. The throughput is the ratio of their
+differences between two snapshots.
+
+Clocks and modes
+================
+
+================  =========  ======================  ==================
+clock             period     uncertainty (setup)     pin
+================  =========  ======================  ==================
+uclk              937.5 ps   28 ps                   south, centre
+evclk             1250 ps    37.5 ps                 north, centre
+rclk              5 ns       150 ps                  west
+scan_clk          10 ns      300 ps                  west
+================  =========  ======================  ==================
+
+Hold uncertainty is 8 ps on every clock. The three functional clocks are
+asynchronous to each other. Every crossing is a Gray pointer, a word held
+while a synchronized level qualifies it, or a synchronized level, and is
+bounded by a maximum delay of 937.5 ps without a hold check.
+
+In shift mode (``scan_mode`` and ``scan_en`` at 1) an ``eva_clock_mux`` at the
+root of each functional clock selects ``scan_clk``. ``scan_mode`` changes only
+with the clocks stopped, so the muxes need no glitch protection. The block
+has 16 scan chains, balanced to within one flop, each stitched by location
+within one clock domain at a time, with a lockup latch (DLLx1) wherever a
+chain passes between clock trees. No chain ends on a synchronizer's first
+stage. The scan flops (SDFH) have only an inverted output, so each chain
+inverts.
+
+Resets
+======
+
+Each reset pin is active low and passes a two-flop synchronizer in its own
+domain, which then resets the domain synchronously. At power-on all three
+resets are asserted together, with every clock running, for at least their
+minimum lengths.
+
+uclk or evclk alone
+-------------------
+
+A reset of evclk or uclk alone empties every queue and leaves the other
+domains running. Each of the two synchronized resets also crosses to the
+other domain through a synchronizer. A queue side holds (clears its pointer,
+and on the read side its head buffer and read in flight, and ignores the
+pointer that it samples) while its own reset or the synchronized peer reset
+is asserted, and resumes when both are low. Only the own reset drives the
+crossing signal, so resets that overlap cannot hold each other.
+
+- evclk reset: ingress, credits and drop counts are cleared. The uclk sides of
+  the queues present floors while they hold. Events already in the tree and
+  the matchers are not lost.
+- uclk reset: the tree, matchers, trigger, configuration and the uclk side of
+  the register port are reset, and the counter stores are swept to zero. The
+  ingress units keep their outstanding credits and drop every packet that
+  arrives while they hold.
+
+The minimum length covers the peer seeing the reset, clearing its pointer,
+and the cleared pointer crossing back. For an evclk reset: 2 evclk cycles to
+the synchronized reset, 3 uclk cycles to cross, 1 to clear the read pointer
+and 3 evclk cycles back, about 10 ns, and the uclk side resumes only after
+the reset has crossed again. Every pointer synchronizer therefore holds zero
+when either side resumes, and the multi-bit jump of a cleared pointer is
+never used.
+
+rclk alone
+----------
+
+An rclk reset clears the rclk side of the register port only. The queues and
+the configuration are untouched. A request that was waiting is withdrawn, and
+the uclk side abandons or completes it and drops its acknowledge.
+
+Minimum lengths
+---------------
+
+==============  ====================  ========================================
+reset           minimum length        covers
+==============  ====================  ========================================
+evclk_rst_n     16 evclk cycles       pointer round trip (about 10 ns), time
+                (20 ns)               pipeline fill at power-on
+uclk_rst_n      24 uclk cycles        pointer round trip, time pipeline fill
+                (22.5 ns)
+rclk_rst_n      4 rclk cycles (20 ns) the reset synchronizer and one rclk
+                                      cycle of reset
+==============  ====================  ========================================
+
+No port accepts a transfer while the logic behind it is in reset or flushing:
+the ingress ports grant no credit and drop packets, ``trig_ack`` is ignored,
+and the register port does not acknowledge while uclk is in reset.
+
+Floorplan
+=========
+
+The outline is a 3:2 rectangle with the wide sides north and south, sized for
+54% utilization of all cells of the scan netlist (macros included) over the
+core. The sizes are derived from the trial synthesis in the run records and
+fixed at RTL freeze.
+
+- North band: eight queue tiles for cores 0 to 7, each a macro with its
+  ingress and read logic on the macro's pin side (west) and its port pins on
+  the north edge above that logic. The south band mirrors it for cores 8
+  to 15.
+- Centre band, west to east: the time-base synchronizers and the register
+  port at the west edge, the upper tree levels converging on the root at the
+  centre, the matchers and their counter macros east of the root, and the
+  trigger unit at the east edge.
+
+Signals use M1 to M7, and M8 and M9 carry power. Static IR drop stays within
+3% per rail with 1.2 mW per 64x64 and 1.8 mW per 128x64 macro.
