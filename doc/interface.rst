@@ -81,7 +81,8 @@ Conflicts:
 
 - An acknowledge and a trigger for the same core at the same edge leave the
   count unchanged, and ``trig_irq`` stays high.
-- An acknowledge while the count is zero is ignored.
+- An acknowledge while the count is zero is ignored, also when a trigger
+  for that core comes at the same edge, which then makes the count 1.
 - A trigger at a count of 15 sets the core's sticky overflow flag, and the
   count stays 15.
 - While uclk is in reset ``trig_irq`` and ``trig_record_valid`` are 0 and
@@ -163,3 +164,8 @@ Conflicts:
 - A configuration write and an event at M1 in the same cycle: the event sees
   the old configuration.
 - A snapshot captures both counters at one uclk edge.
+- A counter read during a clear sweep may return the count from before the
+  clear.
+- A DROP_COUNT read during an evclk reset may return a value that is neither
+  the old count nor 0, because the cleared Gray count changes several bits at
+  once. It reads 0 once the reset has crossed.

@@ -267,7 +267,10 @@ Enable and configuration
 ------------------------
 
 A matcher acts on events only while enabled. The enable is applied at M1, so
-events already past M1 finish. Registers other than the enable are written
+events already past M1 finish. The window, bucket shift and threshold are
+used live at M2 and M5, so software leaves 4 uclk cycles between a disable
+and a write to them, which the register port's own round trip already
+guarantees. Registers other than the enable are written
 only while the matcher is disabled. A write to them while it is enabled is
 ignored (and acknowledged), and a write to the control register then takes
 only the enable bit.
@@ -313,7 +316,8 @@ back-pressure.
 
 Each core has a pending count (4 bits) of triggers not yet acknowledged. A
 trigger adds one and a ``trig_ack[c]`` pulse removes one, and both in one
-cycle leave it unchanged. An acknowledge at a count of zero is ignored. A
+cycle leave it unchanged. An acknowledge at a count of zero is ignored,
+also when a trigger comes in the same cycle, which then makes the count 1. A
 trigger at 15 leaves the count at 15 and sets the core's sticky overflow flag.
 ``trig_irq[c]`` is high while the count is not zero. ``trig_ack`` is
 registered at the pin, so an acknowledge sampled at edge m acts at edge m+1

@@ -1,0 +1,72 @@
+=========================
+Dawsonite-EVA plan review
+=========================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and again later from the plan alone. Each row is
+a case that failed the plan as it stood, the fix that the specification now
+carries, and the bench run or layout check that covers it. Run names are the
+bench's plusargs (``test=NAME``).
+
+=====  ===============================================================  ========  ==============================================================  ===========================
+#      failing case                                                     severity  fix                                                             covered by
+=====  ===============================================================  ========  ==============================================================  ===========================
+1      Four matchers with overlapping selectors and a threshold of 1    high      One record per event at the interrupt's latency, with a         test=triggers
+       each cross on one B event. Four records a cycle into a                     crossing bit per matcher. No record queue.
+       16-entry queue with one output fill it in five cycles, and
+       records are lost since ``trig_record`` has no ready.
+2      A core holding the oldest events wins three cycles in a row,     high      A leaf is empty only with equal pointers, no read in flight     test=idle_horizon
+       its head buffer is briefly empty, the leaf shows a floor, and              and an empty head buffer. A refilling leaf shows nothing.
+       a younger event of another core leaves the root first.                     The head buffer is one entry deeper than the refill latency.
+3      An evclk reset at minimum length clears a Gray write pointer     high      Each reset crosses as a level. A side holds while its own or    test=reset_alone,
+       through five bits at once, the read side resumes on a mixed                the peer's reset is asserted, and the minimum length covers     test=reset_together
+       sample and overruns. With both resets together the pointers                the round trip.
+       keep random values.
+4      A toggle handshake on the register port replays a request after  high      Four-phase level handshake, all zero when idle and in every     test=reset_alone,
+       a uclk reset, acknowledges a new one unexecuted, and an rclk               reset. Requests are idempotent.                                 test=reset_together
+       reset alone makes a phantom request.
+5      Last-A stamps without a valid bit pair a B after reset with a    high      Valid bit per entry, cleared by reset and by every matcher      test=wrap,
+       stamp of 0, alias after 2^40 steps, and pair the old A ID with             register write, and an ageing sweep.                            test=reset_alone
+       a new B after reprogramming.
+6      An acknowledge of trigger A clears the interrupt while trigger   medium    Pending count per core, saturating with a sticky overflow.      test=triggers
+       B for the same core is still unacknowledged.
+7      A counter readout that steals a merge cycle every 16 drops the   high      Readout only in cycles without an update, with the              test=workload,
+       merge to 975 per 1,000 cycles, and a read meeting a write of               same-address forward, never stalling the merge.                 test=readout
+       the same word on one edge is undefined.
+8      Advancing the macro clocks for hold spreads the arrivals to 85   high      Skew over register clock pins, macro clock pins in a window     own skew and hold reports
+       to 90 ps, over the 80 ps skew limit. Without it, 1,570 macro               of their own, HB delay cells first, hold budget by source.      (open until the clock tree)
+       inputs need about 30 ps of hold each.
+9      Static IR drop near 3% with one feed point per bump at 1.9       high      Feed pitch fixed in the integration notes, fed at the M9        sign-off ir (open until
+       W/mm2 (estimate).                                                          strap under each pad, mesh sized for 2%.                        the first routed layout)
+10     uclk insertion delay of 370 to 390 ps with an LVT tree, the      medium    SLVT clock buffers, muxes and gates, gates at the leaves,       own insertion script (open
+       root mux and a gate (estimate).                                            trunks on M5 to M7 at double width.                             until the clock tree)
+11     With ``scan_en`` held at 1 the timer passes no edge through      medium    The flow's constraints leave ``scan_en`` free. Only the         sign-off slack in shift
+       the clock gates, so shift hold behind them is never repaired.              sign-off shift constraints hold it at 1.                        (open until routing)
+12     Chains stitched by location alone cross clock domains in every   medium    Stitch within one domain at a time, end no chain on a           own floorplan and scan
+       tile, can end on a synchronizer's first stage, and a chain hop             synchronizer's first stage, bound func-mode hops.               check, sign-off crossings
+       is unbounded in func mode.
+13     The ageing sweep compared stamps with uclk time. An A event      high      Age against the merged time, the stamp of the latest root       test=idle_horizon
+       that the horizon holds back is already older than the window               item.
+       when it is stored, and is cleared before its B arrives.
+14     A uclk reset zeroed the time pipeline. Floors of 0 - horizon     high      The time synchronizers and pipelines have no reset, so the      test=reset_alone
+       are far in the future of live stamps modulo 2^40, lose every               time is live in the first cycle after a reset.
+       compare, and block other cores for minutes.
+15     A readout in a matcher updating every cycle never finds a free   high      The readout waits at most 64 cycles and then returns busy. A    test=readout
+       slot, holds the register port, and a later acknowledge is                  waiting readout is abandoned when its request falls, and the
+       taken for the next request.                                                rclk side starts nothing until the acknowledge is low.
+16     Cores leaving reset a few cycles after the block miss credit     medium    Cores leave reset within 8 evclk cycles of the block, which     test=reset_alone
+       pulses, which are then lost until the next evclk reset.                    waits 16 cycles before its first credit.
+17     An rclk reset clears the request word while the uclk side is     high      The request word is not reset and is loaded only when a new     test=reset_together
+       executing it, so a wrong value is written.                                 request starts with the handshake idle.
+=====  ===============================================================  ========  ==============================================================  ===========================
+
+Lesser points taken into the specification without a row: pairs may be
+formed across cores, which is why the merge is in timestamp order; the count
+delta and flags are used; the bucket is clamped to 31; counter stores are
+swept to zero after a uclk reset; the horizon is 16 bits and written only
+with traffic stopped; an rclk reset leaves the queues alone; a packet without
+a free slot is dropped and counted; counter writes are full words with the
+mask pins tied; the area estimate uses 0.1 um2 for a logic cell.
+
+One point raised was not a fault. The shift-mode port budgets of 5 ns do not
+touch the trigger budgets, which apply in functional mode only.
