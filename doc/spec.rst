@@ -155,8 +155,10 @@ presents nothing the node waits. With the parent taking an item every cycle
 the buffer holds one entry and accept stays high, so each node passes one item
 per cycle and the loop from a winner to its refill spans one level.
 
-Each child's stream is sorted under the order rule (a floor is a lower bound
-on every later item of its leaf), so the tree's output is sorted.
+A floor is a lower bound on every later event of its leaf, so the events
+leave the tree sorted. A floor can be older than an event that its leaf has
+just delivered, because the horizon is wider than the path from the pin to
+the leaf, so floors alone may leave the tree out of order.
 
 Root register and floors
 ------------------------
@@ -165,7 +167,8 @@ The root node's buffer is emptied into the root register in every cycle in
 which it holds an item. A floor in the root register updates the merged time
 and is then dropped. An event updates the merged time and is broadcast to
 every matcher. The merged time is the stamp of the latest item in the root
-register. It never moves backwards.
+register. A floor that is older than the merged time is dropped without
+loading the root register, so the merged time never moves backwards.
 
 An event therefore leaves the root only when no queue can still deliver an
 older one. With every queue holding data there are no floors, and the tree
@@ -391,8 +394,11 @@ domains running. Each of the two synchronized resets also crosses to the
 other domain through a synchronizer. A queue side holds (clears its pointer,
 and on the read side its head buffer and read in flight, and ignores the
 pointer that it samples) while its own reset or the synchronized peer reset
-is asserted, and resumes when both are low. Only the own reset drives the
-crossing signal, so resets that overlap cannot hold each other.
+is asserted, and resumes when both are low. Only the own reset drives the crossing signal, so resets that overlap cannot
+hold each other. A side clears its pointer from the third (evclk) or fourth
+(uclk) cycle of its own reset, not the first, because the peer reset can
+resolve one cycle late in the other synchronizer. The peer then never samples
+a pointer that is half cleared while it still uses it.
 
 - evclk reset: ingress, credits and drop counts are cleared. The uclk sides of
   the queues present floors while they hold. Events already in the tree and

@@ -1,0 +1,25 @@
+// Two-port 64x64 register file with full-word writes.
+module eva_sram_64x64 (
+  input         rclk,
+  input         ren,
+  input  [5:0]  raddr,
+  output [63:0] rdata,
+  input         wclk,
+  input         wen,
+  input  [5:0]  waddr,
+  input  [63:0] wdata
+);
+
+  fakeregfile_64x64 u_macro (
+    .rclk(rclk),
+    .ren_in(ren),
+    .raddr_in(raddr),
+    .rdata_out(rdata),
+    .wclk(wclk),
+    .wen_in(wen),
+    .waddr_in(waddr),
+    .wdata_in(wdata),
+    .wmask_in({64{1'b1}})
+  );
+
+endmodule
