@@ -16,9 +16,22 @@ export RESULTS = $(BUILD)
 export REPORTS
 export SDC = $(FLOW_SDC)
 
-.PHONY: all ci-flow synth floorplan place check-floorplan equivalence build-folder tool-versions clean
+.PHONY: all ci ci-flow signoff-sources signoff-early synth floorplan place check-floorplan equivalence build-folder tool-versions clean
 
 all: ci-flow
+
+# Landing checks: the sign-off checks that need only the sources, the flow through placement,
+# equivalence, the floorplan check and the early sign-off on the placed layout.
+ci: signoff-sources ci-flow signoff-early
+
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_JOBS ?= 8
+
+signoff-sources: build-folder
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/sources
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/3_place.def --out build/signoff/early
 
 ci-flow: place check-floorplan equivalence
 

@@ -55,8 +55,9 @@ set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata[*]}]
 # SCAN PORTS
 # The tester holds scan_clk and scan_in low in functional mode.
 set_case_analysis 0 [get_ports {scan_clk scan_in[*]}]
-# Nothing reads scan_out in functional mode. It gets a uclk check only so that every output has one.
-set_output_delay {*}$trigger -max 0 [get_ports {scan_out[*]}]
+# Nothing reads scan_out in functional mode. It gets a small uclk budget only so that every output
+# is timed there.
+set_output_delay {*}$trigger -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$trigger -min 0 [get_ports {scan_out[*]}]
 
 # ASYNCHRONOUS INPUTS

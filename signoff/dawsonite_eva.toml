@@ -27,3 +27,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout scripts after synthesis"
+
+# scan_out carries no data in functional mode, and the specification gives it no budget there.
+# A 100 ps delay against uclk only gives each port a timed check in that mode.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
