@@ -9,35 +9,35 @@ it is in the Dawsonite-EVA block specification.
 Ports
 =====
 
-===================  ===  =====  ============  =====  ===============================================
-port                 dir  width  clock         edge   use
-===================  ===  =====  ============  =====  ===============================================
-uclk                 in   1                    south  uncore clock, 937.5 ps
-evclk                in   1                    north  trace clock, 1250 ps
-rclk                 in   1                    west   configuration clock, 5 ns
-scan_clk             in   1                    west   scan shift clock, 10 ns
-uclk_rst_n           in   1    asynchronous    west   uclk domain reset, active low
-evclk_rst_n          in   1    asynchronous    west   evclk domain reset, active low
-rclk_rst_n           in   1    asynchronous    west   rclk domain reset, active low
-ev_data              in   384  evclk         N/S    packet of core i in bits 24i+23 to 24i
-ev_valid             in   16   evclk         N/S    packet valid, one bit per core
-ev_credit            out  16   evclk         N/S    credit pulse, one bit per core
-trig_irq             out  16   uclk          east   interrupt, one bit per core
-trig_ack             in   16   uclk          east   acknowledge pulse, one bit per core
-trig_record          out  32   uclk          east   trigger record
-trig_record_valid    out  1    uclk          east   record valid pulse
-reg_req              in   1    rclk          west   request level
-reg_write            in   1    rclk          west   1 for a write
-reg_addr             in   16   rclk          west   register address
-reg_wdata            in   32   rclk          west   write data
-reg_ack              out  1    rclk          west   acknowledge level
-reg_rdata            out  32   rclk          west   read data, valid while reg_ack is high
-time_gray            in   40   asynchronous  west   chip time base, Gray code
-scan_mode            in   1    static        west   1 selects scan_clk for every domain
-scan_en              in   1    scan_clk      west   1 shifts the scan chains
-scan_in              in   16   scan_clk      west   chain inputs
-scan_out             out  16   scan_clk      west   chain outputs
-===================  ===  =====  ============  =====  ===============================================
+=================  ===  =====  ============  =====  ======================================
+port               dir  width  clock         edge   use
+=================  ===  =====  ============  =====  ======================================
+uclk               in   1      -             south  uncore clock, 937.5 ps
+evclk              in   1      -             north  trace clock, 1250 ps
+rclk               in   1      -             west   configuration clock, 5 ns
+scan_clk           in   1      -             west   scan shift clock, 10 ns
+uclk_rst_n         in   1      asynchronous  west   uclk domain reset, active low
+evclk_rst_n        in   1      asynchronous  west   evclk domain reset, active low
+rclk_rst_n         in   1      asynchronous  west   rclk domain reset, active low
+ev_data            in   384    evclk         N/S    packet of core i in bits 24i+23 to 24i
+ev_valid           in   16     evclk         N/S    packet valid, one bit per core
+ev_credit          out  16     evclk         N/S    credit pulse, one bit per core
+trig_irq           out  16     uclk          east   interrupt, one bit per core
+trig_ack           in   16     uclk          east   acknowledge pulse, one bit per core
+trig_record        out  32     uclk          east   trigger record
+trig_record_valid  out  1      uclk          east   record valid pulse
+reg_req            in   1      rclk          west   request level
+reg_write          in   1      rclk          west   1 for a write
+reg_addr           in   16     rclk          west   register address
+reg_wdata          in   32     rclk          west   write data
+reg_ack            out  1      rclk          west   acknowledge level
+reg_rdata          out  32     rclk          west   read data, valid while reg_ack is high
+time_gray          in   40     asynchronous  west   chip time base, Gray code
+scan_mode          in   1      static        west   1 selects scan_clk for every domain
+scan_en            in   1      scan_clk      west   1 shifts the scan chains
+scan_in            in   16     scan_clk      west   chain inputs
+scan_out           out  16     scan_clk      west   chain outputs
+=================  ===  =====  ============  =====  ======================================
 
 Cores 0 to 7 are on the north edge and cores 8 to 15 on the south edge. In
 functional mode ``scan_mode`` and ``scan_en`` are 0.

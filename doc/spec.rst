@@ -426,16 +426,13 @@ the uclk side abandons or completes it and drops its acknowledge.
 Minimum lengths
 ---------------
 
-==============  ====================  ========================================
-reset           minimum length        covers
-==============  ====================  ========================================
-evclk_rst_n     16 evclk cycles       pointer round trip (about 10 ns), time
-                (20 ns)               pipeline fill at power-on
-uclk_rst_n      24 uclk cycles        pointer round trip, time pipeline fill
-                (22.5 ns)
-rclk_rst_n      4 rclk cycles (20 ns) the reset synchronizer and one rclk
-                                      cycle of reset
-==============  ====================  ========================================
+===========  =======================  ==========================================================
+reset        minimum length           covers
+===========  =======================  ==========================================================
+evclk_rst_n  16 evclk cycles, 20 ns   pointer round trip (about 10 ns), time pipeline fill at power-on
+uclk_rst_n   24 uclk cycles, 22.5 ns  pointer round trip, time pipeline fill
+rclk_rst_n   4 rclk cycles, 20 ns     the reset synchronizer and one rclk cycle of reset
+===========  =======================  ==========================================================
 
 No port accepts a transfer while the logic behind it is in reset or flushing:
 the ingress ports grant no credit and drop packets, ``trig_ack`` is ignored,

@@ -1,0 +1,14 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack figures are at SS (0.63 V,
+100 C) with the 5% derate and setup uncertainty in, from ideal clocks and placement
+parasitics until the clock tree exists. The record of each run is beside this table.
+
+===  =======  ====================  ========  =========  ===  =======  ========  ===  ============  =====================
+run  commit   stage reached         WNS uclk  WNS evclk  TNS  hold     overflow  DRC  area (um2)    record
+===  =======  ====================  ========  =========  ===  =======  ========  ===  ============  =====================
+1    f518ccb  placement, N_MATCH 4  +48.1 ps  +168.3 ps  0    not run  not run   n/a  13,949 (57%)  001_trial_netlist.rst
+2    d768ebd  placement, N_MATCH 3  +81.3 ps  +183.8 ps  0    not run  not run   n/a  12,901 (56%)  001_trial_netlist.rst
+===  =======  ====================  ========  =========  ===  =======  ========  ===  ============  =====================
