@@ -16,7 +16,7 @@ export RESULTS = $(BUILD)
 export REPORTS
 export SDC = $(FLOW_SDC)
 
-.PHONY: all ci ci-flow signoff-sources signoff-early synth floorplan place check-floorplan equivalence build-folder tool-versions clean
+.PHONY: all ci ci-flow signoff-sources signoff-early synth floorplan place picture check-floorplan equivalence build-folder tool-versions clean
 
 all: ci-flow
 
@@ -87,6 +87,11 @@ equivalence: place
 	$(call stage,equivalence,$(RTL) $(BUILD)/3_place.v,$(BUILD)/equivalence/equivalence.log,\
 		$(call EQUIVALENCE,$(realpath build)/$(DESIGN)/equivalence,$(BUILD)/3_place.v,$(BUILD)/1_synth_stages,$(RTL)))
 	@tail -1 $(BUILD)/equivalence/equivalence.log
+
+# A small picture of the placed floorplan, supply straps hidden.
+picture: place
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/3_place.def PICTURE=$(BUILD)/placed.png \
+		openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 tool-versions:
 	@$(TOOL_VERSIONS)
