@@ -3,7 +3,8 @@ Dawsonite-EVA plan review
 =========================
 
 The plan was reviewed before design work by readers who had only the
-requirements and the plan, and again later from the plan alone. Each row is
+requirements and the plan, and again later from the plan alone. Row 18 was found by the bench and reviewed
+the same way, because its fix changes the merge tree. Each row is
 a case that failed the plan as it stood, the fix that the specification now
 carries, and the bench run or layout check that covers it. Run names are the
 bench's plusargs (``test=NAME``).
@@ -58,6 +59,11 @@ bench's plusargs (``test=NAME``).
        pulses, which are then lost until the next evclk reset.                    waits 16 cycles before its first credit.
 17     An rclk reset clears the request word while the uclk side is     high      The request word is not reset and is loaded only when a new     test=reset_together
        executing it, so a wrong value is written.                                 request starts with the handshake idle.
+18     One core sends at its full rate of one packet per evclk cycle    high      Floors become bounds held in a register at each node and never  test=idle_horizon,
+       while the others are idle. Floors queued as items in the node              enter a buffer, so only events take the tree's one item per     test=saturate,
+       buffers win every tie against the busy core and take most of               cycle.                                                          test=triggers
+       the tree's slots, so the merge passes 709 of the 750 events
+       offered per 1,000 cycles and the core runs out of credits.
 =====  ===============================================================  ========  ==============================================================  ===========================
 
 Lesser points taken into the specification without a row: pairs may be

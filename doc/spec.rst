@@ -146,27 +146,37 @@ the time-base rate and the horizon guarantee.
 Node operation
 --------------
 
-A node's accept signal to its children is a register that is high when its
-buffer will have a free entry in the next cycle. In a cycle in which accept is
-high and both children present an item (event or floor), the node takes the
-older item into its buffer and pops that child. A popped floor is not removed
-from anything, since a floor is regenerated every cycle. If either child
-presents nothing the node waits. With the parent taking an item every cycle
-the buffer holds one entry and accept stays high, so each node passes one item
-per cycle and the loop from a winner to its refill spans one level.
+A child presents an event, a floor or nothing. A node presents the head of its
+buffer when the buffer holds an event, and otherwise its floor register, once
+that has been loaded since reset. Floors are bounds and never enter a buffer,
+so they take no place in the tree's one item per cycle.
 
-A floor is a lower bound on every later event of its leaf, so the events
-leave the tree sorted. A floor can be older than an event that its leaf has
-just delivered, because the horizon is wider than the path from the pin to
-the leaf, so floors alone may leave the tree out of order.
+A node's accept signal to its children is a register that is high when its
+buffer will have a free entry in the next cycle. In every cycle in which both
+children present something, the node compares the two and loads the older
+stamp and core into its floor register. If the older is an event and accept
+is high, the node also takes that event into its buffer and pops its child.
+If the older is a floor nothing moves. If either child presents nothing the
+node waits and keeps its floor register. With the parent taking an event
+every cycle the buffer holds one entry and accept stays high, so each node
+passes one event per cycle and the loop from a winner to its refill spans one
+level.
+
+A presented item (event or floor) is a lower bound on every later item from
+the same child, so the floor register is a lower bound on every event that the
+node has not yet taken, and the events leave the tree sorted. A floor can be
+older than an event that its node has just passed, because the horizon is
+wider than the path from the pin to the leaf, so floors alone may leave the
+tree out of order.
 
 Root register and floors
 ------------------------
 
 The root node's buffer is emptied into the root register in every cycle in
-which it holds an item. A floor in the root register updates the merged time
-and is then dropped. An event updates the merged time and is broadcast to
-every matcher. The merged time is the stamp of the latest item in the root
+which it holds an event. When it holds none and the root node presents a
+floor, the floor goes into the root register, updates the merged time and is
+then dropped. An event updates the merged time and is broadcast to every
+matcher. The merged time is the stamp of the latest item in the root
 register. A floor that is older than the merged time is dropped without
 loading the root register, so the merged time never moves backwards.
 
@@ -174,7 +184,7 @@ An event therefore leaves the root only when no queue can still deliver an
 older one. With every queue holding data there are no floors, and the tree
 delivers one event per uclk cycle. With some cores idle their floors advance
 with uclk time, and the other cores' events follow at most (horizon + tree
-latency) steps behind.
+latency) steps behind, at any rate up to one event per uclk cycle in all.
 
 Horizon
 -------
