@@ -16,7 +16,7 @@ export RESULTS = $(BUILD)
 export REPORTS
 export SDC = $(FLOW_SDC)
 
-.PHONY: all ci ci-flow signoff-sources signoff-early synth floorplan place picture check-floorplan equivalence build-folder tool-versions clean
+.PHONY: all ci ci-flow check-floorplan-selftest signoff-sources signoff-early synth floorplan place picture check-floorplan equivalence build-folder tool-versions clean
 
 all: ci-flow
 
@@ -33,7 +33,7 @@ signoff-sources: build-folder
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/3_place.def --out build/signoff/early
 
-ci-flow: place check-floorplan equivalence
+ci-flow: place check-floorplan check-floorplan-selftest equivalence
 
 # A stage runs again only when the content of its inputs, or its command, has changed.
 # $(call stage,NAME,INPUTS,OUTPUTS,COMMANDS)
@@ -77,10 +77,79 @@ place: floorplan
 		$(call LAYOUT,flow/place.tcl,$(LOGS)/3_place.log))
 	@cat $(REPORTS)/3_place_clocks.rpt
 
+cts: place
+	$(call stage,cts,$(BUILD)/3_place.odb $(KIT_SCRIPTS) flow/cts.tcl flow/clock_report.tcl $(SDC_FILES),\
+		$(BUILD)/4_cts.odb,\
+		$(call LAYOUT,flow/cts.tcl,$(LOGS)/4_cts.log))
+	@cat $(REPORTS)/4_cts_clocks.rpt
+
+route: cts
+	$(call stage,route,$(BUILD)/4_cts.odb $(KIT_SCRIPTS) flow/route.tcl flow/clock_report.tcl $(SDC_FILES),\
+		$(BUILD)/5_route.odb,\
+		$(call LAYOUT,flow/route.tcl,$(LOGS)/5_route.log))
+
+finish: route
+	$(call stage,finish,$(BUILD)/5_route.odb $(KIT_SCRIPTS) flow/finish.tcl flow/clock_report.tcl $(SDC_FILES),\
+		$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef,\
+		$(call LAYOUT,flow/finish.tcl,$(LOGS)/6_1_finish.log))
+	@cat $(REPORTS)/6_final_clocks.rpt
+
+# The GDS holds the cells' own layouts. The register files have none, so their cells stay empty
+# and the sign-off treats them as black boxes.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)
+CELL_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds \
+	asap7sc7p5t_28_R_220121a.gds)
+
+gds: finish
+	$(call stage,gds,$(BUILD)/6_final.def flow/gds.py,$(BUILD)/6_final.gds,\
+		$(call GDS_MERGE,flow/gds.py) --def $(BUILD)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+			--lef $(CELL_LEFS) --gds $(CELL_GDS) --empty 'fakeregfile_*' --out $(BUILD)/6_final.gds \
+			> $(LOGS)/6_2_gds.log 2>&1)
+	@tail -1 $(LOGS)/6_2_gds.log
+
+# Hand-off views: the abstract and the netlist, a timing model for each mode and corner, each
+# written in a session of its own, the parasitics and the constraints.
+VIEWS = $(BUILD)/views
+MODES = func shift
+CORNERS = slow fast
+views: gds
+	$(call stage,views,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(KIT_SCRIPTS) flow/views.tcl flow/clock_report.tcl \
+		constraints/func.sdc constraints/shift.sdc,\
+		$(VIEWS)/dawsonite_eva.lef $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/dawsonite_eva_$(mode)_$(corner).lib)),\
+		$(call LAYOUT,flow/views.tcl,$(LOGS)/6_3_abstract.log) && \
+		$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+			MODE=$(mode) CORNER=$(corner) $(call LAYOUT,flow/views.tcl,$(LOGS)/6_3_views_$(mode)_$(corner).log) && )) \
+		$(foreach corner,$(CORNERS),cp $(BUILD)/6_final.spef $(VIEWS)/dawsonite_eva_$(corner).spef && ) \
+		cp $(BUILD)/6_final.gds $(VIEWS)/dawsonite_eva.gds)
+	@ls $(VIEWS)
+
+# Sign-off rebuilds every stage from the sources, runs the sign-off command on both modes and
+# corners, and then the project's own checks where they are present. Their failures count too.
+-include checks/checks.mk
+signoff: build-folder
+	$(MAKE) clean
+	$(MAKE) gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) || status=1; \
+	if [ -f checks/checks.mk ]; then $(MAKE) own-checks || status=1; fi; \
+	exit $$status
+
 check-floorplan: place
 	python3 flow/check_floorplan.py --limits signoff/$(DESIGN).limits.toml \
 		--floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_place.def \
 		--place-script flow/place.tcl --report $(REPORTS)/check_floorplan.rpt
+
+# The floorplan check must fail on a place script that routes signals on M8.
+check-floorplan-selftest: place
+	@if python3 flow/check_floorplan.py --limits signoff/$(DESIGN).limits.toml \
+		--floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_place.def \
+		--place-script tests/cases/place_signals_to_m8.tcl > $(REPORTS)/check_floorplan_selftest.rpt; then \
+		echo "check-floorplan passed a place script with signals on M8"; exit 1; \
+	fi
+	@grep -q "^FAIL signal routing layers M2-M8" $(REPORTS)/check_floorplan_selftest.rpt
+	@echo "check-floorplan: fails on a bad input, as it must"
 
 # The placed netlist against the RTL, scan held off.
 equivalence: place
