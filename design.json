@@ -77,7 +77,8 @@
       "+test=triggers",
       "+test=readout",
       "+test=reset_alone",
-      "+test=reset_together"
+      "+test=reset_together",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/spec.rst",

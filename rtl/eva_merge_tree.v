@@ -80,10 +80,10 @@ module eva_merge_tree (
   wire [68:0] root_item = item[ROOT +: 69];
   reg         root_known;           // root stamp holds the merged time
 
-  // The root buffer empties into the root register in every cycle that it holds an item.
-  assign pop[30] = valid[30];
+  // The root buffer empties into the root register in every cycle that it holds an event.
+  assign pop[30] = valid[30] & ~root_item[64];
 
-  // A floor can trail the last event of its own leaf by up to the horizon. Such a floor is
+  // A floor can trail an event that has already left by up to the horizon. Such a floor is
   // dropped here, so that the merged time never moves backwards.
   wire behind = root_item[39] ^ root_stamp[39] ^ (root_item[38:0] < root_stamp[38:0]);
   wire load = valid[30] & (~root_item[64] | ~behind | ~root_known);

@@ -111,6 +111,8 @@ package eva_bench_pkg;
     longint ev_edge;
     longint u_edge;
     longint r_edge;
+    bit     functional_stopped;   // uclk, evclk and rclk held low
+    bit     scan_clock_stopped;
 
 
     task wait_evclk(int cycles);
@@ -275,6 +277,8 @@ package eva_bench_pkg;
     // EVENT INGRESS
     int        credits[CORES];
     bit        cores_in_reset = 1;
+    int        core_release_delay[CORES];  // evclk cycles from the block's release to the core's own
+    longint    core_release_edge[CORES];   // the core ignores credit pulses up to this edge
     bit        traffic_on;
     int        send_rate[CORES];          // out of 256, per cycle while holding a credit
     bit        break_rule[CORES];         // sends without a credit
@@ -314,7 +318,7 @@ package eva_bench_pkg;
           if ($realtime - SAMPLE_DELAY >= credit_quiet_from && $realtime - SAMPLE_DELAY <= credit_quiet_to) begin
             fail($sformatf("credit to core %0d at evclk edge %0d while the ingress must grant none", c, ev_edge));
           end
-          if (!cores_in_reset) begin
+          if (!cores_in_reset && ev_edge > core_release_edge[c]) begin
             credits[c]++;
             if (credits[c] > 64 && !credit_unchecked[c]) fail($sformatf("core %0d holds %0d credits", c, credits[c]));
             if (first_credit_edge[c] < 0) first_credit_edge[c] = ev_edge;
@@ -334,6 +338,7 @@ package eva_bench_pkg;
           bit [23:0] packet;
           bit        allowed;
           send = 0;
+          if (ev_edge < core_release_edge[c]) continue;
           allowed = credits[c] > 0 || break_rule[c];
           if (directed[c].size() > 0) begin
             if (allowed) begin
@@ -474,7 +479,7 @@ package eva_bench_pkg;
         end
       end
 
-      if (valid === 1'b1 && !in_reset) begin
+      if (valid === 1'b1 && !in_reset && !settling) begin
         records_seen++;
         if (model_live) begin
           dut_records.push_back(record);
@@ -504,6 +509,7 @@ package eva_bench_pkg;
     bit          r_pin_low = 1;
     bit          ack_settling;       // from an rclk reset until reg_ack is seen low after it
     real         last_access_start;
+    real         last_ack_time;
 
     // reg_ack rises only for a raised request. After an rclk reset it is judged again once seen low.
     function void reg_monitor();
@@ -583,6 +589,7 @@ package eva_bench_pkg;
         fail($sformatf("no acknowledge for %s of 0x%04h", write ? "write" : "read", address));
         ok = 0;
       end
+      last_ack_time = $realtime;
       result = pins.reg_rdata;
       trace($sformatf("  -> 0x%08h", result));
       pins.reg_req = 0;
@@ -713,6 +720,9 @@ package eva_bench_pkg;
       bit [31:0] value;
       if (matcher[m].enable) matcher_write(m, REG_CONTROL, control_word(programs[m], 0));
       matcher_write(m, REG_CONTROL, control_word(programs[m], 0) | CONTROL_CLEAR);
+      for (int c = 0; c < CORES; c++) begin
+        for (int b = 0; b < BUCKETS; b++) last_readout[m][c][b] = 0;
+      end
       reg_read32(matcher_address(m, REG_CONTROL), value);
       if (!value[16]) fail($sformatf("matcher %0d shows no sweep right after a clear command", m));
       wait_sweep(m);
@@ -955,6 +965,7 @@ package eva_bench_pkg;
     longint ev_reset_rise = -1;
     real    u_fall_time;
     real    u_rise_time;
+    real    r_reset_fall_time;
 
     function void evclk_reset_assert();
       pins.evclk_rst_n = 0;
@@ -974,7 +985,10 @@ package eva_bench_pkg;
       pins.evclk_rst_n = 1;
       ev_reset_rise = ev_edge;
       cores_in_reset = 0;
-      for (int c = 0; c < CORES; c++) first_credit_edge[c] = -1;
+      for (int c = 0; c < CORES; c++) begin
+        first_credit_edge[c] = -1;
+        core_release_edge[c] = ev_edge + longint'(core_release_delay[c]);
+      end
       // the synchronized reset ends at the second edge, then 16 cycles without a credit
       credit_quiet_to = $realtime + 17.0 * EVCLK_PERIOD - 0.01;
     endfunction
@@ -996,6 +1010,7 @@ package eva_bench_pkg;
     function void rclk_reset_assert();
       pins.rclk_rst_n = 0;
       r_reset_fall = r_edge;
+      r_reset_fall_time = $realtime;
       r_pin_low = 1;
       ack_settling = 1;
     endfunction
@@ -1004,6 +1019,11 @@ package eva_bench_pkg;
       pins.rclk_rst_n = 1;
       r_reset_rise = r_edge;
       r_pin_low = 0;
+    endfunction
+
+    // Each core leaves its own reset 0 to 8 evclk cycles after the block, both ends included
+    function void late_cores();
+      for (int c = 0; c < CORES; c++) core_release_delay[c] = c == 0 ? 8 : c == 1 ? 0 : int'(random_below(9));
     endfunction
 
     // Minimum reset lengths
@@ -1284,6 +1304,93 @@ package eva_bench_pkg;
       for (int m = 0; m < n_match; m++) check_matcher_registers(m);
     endtask
 
+    // Ageing against the merged time. With the other cores idle a pair leaves the root about the
+    // horizon behind uclk time, which is more than the window, so an A entry aged against uclk time
+    // would be gone before its B arrives. The gap before each A moves the sweep's phase.
+    task ageing_sequence();
+      /* verilator no_inline_task */
+      int distances[$];
+      write_horizon(16'd40);
+      programs[0] = make_program(0, 0, 0, id_select(8'h58), id_select(8'h59), 16'h0001, 20, 1);
+      program_matcher(0, programs[0], 1);
+      bound_latency(1);
+      set_rates(0);
+      run_time(1);
+      for (int trial = 0; trial < 17; trial++) distances.push_back(15);
+      distances = {distances, 20, 19, 20, 21, 20, 20};
+      foreach (distances[trial]) begin
+        wait_uclk(1 + trial % 17);
+        directed[0].push_back(make_packet(8'h58, 12'(trial), 4'(trial)));
+        while (directed[0].size() > 0) @(negedge pins.evclk);
+        // the time steps once per evclk cycle, so the B is stamped exactly distance steps later
+        repeat (distances[trial] - 1) @(negedge pins.evclk);
+        directed[0].push_back(make_packet(8'h59, 12'(trial), 4'(trial)));
+        while (directed[0].size() > 0) @(negedge pins.evclk);
+      end
+
+      // Cross-core pairs at exactly the window. The time holds where the floors of cores 0 to 14
+      // carry the stamp of the B of core 15, so they sit in the root register ahead of it and the
+      // merged time stays at A + window for several sweeps.
+      programs[2] = make_program(1, 0, 0, id_select(8'h58), id_select(8'h5A), 16'h0001, 20, 1);
+      clear_matcher(2);
+      program_matcher(2, programs[2], 1);
+      for (int trial = 0; trial < 4; trial++) begin
+        bit [39:0] a_stamp;
+        run_time(1);
+        wait_uclk(1 + 5 * trial);
+        directed[0].push_back(make_packet(8'h58, 0, 0));
+        while (directed[0].size() > 0) @(negedge pins.evclk);
+        a_stamp = sent_log[sent_log.size() - 1].stamp;
+        repeat (19) @(negedge pins.evclk);
+        directed[15].push_back(make_packet(8'h5A, 0, 0));
+        while (directed[15].size() > 0) @(negedge pins.evclk);
+        time_stop_at = time_now + 64'((a_stamp + 40'(horizon) + 40'd20) - time_now[39:0]);
+        while (time_now != time_stop_at) @(negedge pins.evclk);
+        wait_uclk(80);
+      end
+      run_time(1);
+      drain();
+      foreach (distances[trial]) check_counter(0, 0, distances[trial]);
+      check_counter(2, 15, 20);
+      if (matcher[0].count[0][15] != 17 || matcher[0].count[0][20] != 4 || matcher[0].count[0][21] != 0
+          || matcher[2].count[15][20] != 4) begin
+        fail("ageing sequence did not reach its aim");
+      end
+      bound_latency(0);
+      write_horizon(16'd32);
+    endtask
+
+    // Floors with the time base held where bit k is set and the bits below it are clear. A core 10
+    // packet must then wait for a core 9 packet of the same stamp that comes later, so a floor that
+    // ran ahead of uclk time, as from a wrong bit in its Gray conversion, shows as a tie taken out
+    // of order by a cross-core matcher with a window of 0.
+    task held_time_sequence();
+      /* verilator no_inline_task */
+      write_horizon(16'd12);
+      programs[2] = make_program(1, 0, 0, SELECT_ALL, SELECT_ALL, 16'hFFFF, 0, 0);
+      clear_matcher(2);
+      program_matcher(2, programs[2], 1);
+      set_rates(0);
+      for (int k = 4; k < 8; k++) begin
+        bit [39:0] low_bits;
+        low_bits = time_now[39:0] & 40'((1 << (k + 1)) - 1);
+        step_time(int'((40'(1 << k) - low_bits) & 40'((1 << (k + 1)) - 1)) + (1 << (k + 1)));
+        wait_uclk(10);
+        directed[10].push_back(make_packet(8'h5B, 12'(k), 0));
+        wait_directed_sent();
+        wait_uclk(40);
+        directed[9].push_back(make_packet(8'h5B, 12'(k), 0));
+        wait_directed_sent();
+        wait_uclk(40);
+        run_time(1);
+        drain();
+      end
+      check_counter(2, 9, 0);
+      check_counter(2, 10, 0);
+      if (matcher[2].count[10][0] != 4) fail("held time sequence did not reach its aim");
+      write_horizon(16'd32);
+    endtask
+
     task test_idle_horizon();
       /* verilator no_inline_task */
       watchdog_ns = 60000.0;
@@ -1379,6 +1486,10 @@ package eva_bench_pkg;
       run_time(1);
       wait_uclk(1500);
       drain();
+      check_counts(16);
+
+      ageing_sequence();
+      held_time_sequence();
       check_counts(16);
       check_trigger_status();
       check_drops();
@@ -1677,6 +1788,43 @@ package eva_bench_pkg;
       port_release();
     endtask
 
+    // A waiting read withdrawn by an rclk reset, then a disable written at once. The abandoned
+    // read's acknowledge must not be taken for the write's, so the disable must read back.
+    task withdraw_then_disable(int offset);
+      /* verilator no_inline_task */
+      bit [31:0] value;
+      bit [31:0] ignored;
+      bit ok;
+      port_acquire();
+      wait_rclk(1);
+      wait_ack_low();
+      pins.reg_write = 0;
+      pins.reg_addr = counter_address(0, offset % CORES, 0);
+      pins.reg_req = 1;
+      accesses++;
+      wait_rclk(offset);
+      if (pins.reg_ack === 1'b1 && offset < 11) fail($sformatf("read withdrawn at rclk cycle %0d was acknowledged before the reset", offset));
+      #(0.3);
+      rclk_reset_assert();
+      pins.reg_req = 0;
+      #(rclk_reset_length());
+      rclk_reset_release();
+      reg_access_held(1, matcher_address(0, REG_CONTROL), control_word(programs[0], 0), ignored, ok);
+      reg_access_held(0, matcher_address(0, REG_CONTROL), random(), value, ok);
+      port_release();
+      matcher_loose[0] = 1;
+      if ((value & ~CONTROL_CLEAR) !== control_word(programs[0], 0)) begin
+        fail($sformatf("CONTROL write after a read withdrawn at rclk cycle %0d: reads 0x%08h, expected 0x%08h", offset, value,
+                       control_word(programs[0], 0)));
+      end
+    endtask
+
+    // A busy answer comes after 64 uclk cycles of waiting, and at most a few uclk cycles and the
+    // rclk cycles of the request register, the acknowledge synchronizer, reg_ack and the master later
+    function real busy_read_limit();
+      return 72.0 * uclk_period + 6.0 * RCLK_PERIOD;
+    endfunction
+
     task test_readout();
       /* verilator no_inline_task */
       bit busy;
@@ -1697,11 +1845,18 @@ package eva_bench_pkg;
 
       // no free cycle within 64: busy, bit 31 and no count
       busy_reads = 0;
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 8; i++) begin
         check_counter_held(0, random_below(CORES), random_below(4), 1, busy);
         if (busy) busy_reads++;
+        note($sformatf("busy counter read answered %0.1f ns after its request", last_ack_time - last_access_start));
+        if (last_ack_time - last_access_start > busy_read_limit()) begin
+          fail($sformatf("busy counter read took %0.1f ns, limit %0.1f ns", last_ack_time - last_access_start, busy_read_limit()));
+        end else if (busy && last_ack_time - last_access_start < 64.0 * uclk_period) begin
+          fail($sformatf("busy counter read answered after %0.1f ns, before 64 uclk cycles of waiting",
+                         last_ack_time - last_access_start));
+        end
       end
-      if (busy_reads != 4) fail($sformatf("only %0d of 4 reads of a matcher updating every cycle answered busy", busy_reads));
+      if (busy_reads != 8) fail($sformatf("only %0d of 8 reads of a matcher updating every cycle answered busy", busy_reads));
 
       // reads of words being updated
       for (int i = 0; i < 30; i++) begin
@@ -1712,14 +1867,21 @@ package eva_bench_pkg;
       // a waiting read withdrawn by an rclk reset at several points
       for (int offset = 1; offset <= 6; offset++) withdraw_read(offset, counter_address(0, offset, 0));
 
-      // disabled, the matcher answers at once; it stops at some event, so its counts are held values
-      reg_write32(matcher_address(0, REG_CONTROL), 0);
-      matcher_loose[0] = 1;
-      for (int i = 0; i < 6; i++) begin
-        check_counter_held(0, random_below(CORES), random_below(2), 0, busy);
+      // withdrawn reads followed at once by a disable. Disabled, the matcher answers at once; it
+      // stops at some event, so its counts are held values.
+      for (int round = 0; round < 4; round++) begin
+        withdraw_then_disable(2 + 3 * round);
+        for (int i = 0; i < 6; i++) begin
+          check_counter_held(0, random_below(CORES), random_below(2), 0, busy);
+        end
+        drain();
+        check_counts(24);
+        if (round == 3) break;
+        clear_matcher(0);
+        program_matcher(0, programs[0], 1);
+        traffic_on = 1;
+        wait_uclk(400);
       end
-      drain();
-      check_counts(24);
       check_trigger_status();
       note(matcher_summary());
     endtask
@@ -1785,6 +1947,7 @@ package eva_bench_pkg;
         wait_evclk(offset);
         #(0.05 + 0.13 * offset);
         enter_loose();
+        late_cores();
         evclk_reset_assert();
         fork
           begin
@@ -1840,6 +2003,21 @@ package eva_bench_pkg;
       foreach (send_time_log[i]) begin
         if (send_time_log[i] >= certain_from && send_time_log[i] <= certain_to) low[send_core_log[i]]++;
         if (send_time_log[i] >= possible_from && send_time_log[i] <= possible_to) high[send_core_log[i]]++;
+      end
+    endtask
+
+    task check_drops_after_uclk_reset(int drops_before[CORES]);
+      /* verilator no_inline_task */
+      bit [31:0] value;
+      int low[CORES];
+      int high[CORES];
+      drop_bounds(drops_before, low, high);
+      for (int c = 0; c < CORES; c++) begin
+        reg_read32(ADDR_DROP_COUNT + 16'(c), value);
+        if (int'(value) < (low[c] > 255 ? 255 : low[c]) || int'(value) > (high[c] > 255 ? 255 : high[c])) begin
+          fail($sformatf("core %0d drop count %0d after a uclk reset, expected %0d to %0d", c, value, low[c], high[c]));
+        end
+        expected_drops[c] = value;
       end
     endtask
 
@@ -1916,14 +2094,7 @@ package eva_bench_pkg;
         wait_evclk(30);
         traffic_on = 0;
         wait_evclk(20);
-        drop_bounds(drops_before, low, high);
-        for (int c = 0; c < CORES; c++) begin
-          reg_read32(ADDR_DROP_COUNT + 16'(c), value);
-          if (int'(value) < (low[c] > 255 ? 255 : low[c]) || int'(value) > (high[c] > 255 ? 255 : high[c])) begin
-            fail($sformatf("core %0d drop count %0d after a uclk reset, expected %0d to %0d", c, value, low[c], high[c]));
-          end
-          expected_drops[c] = value;
-        end
+        check_drops_after_uclk_reset(drops_before);
         resync();
         first_b_and_stale_a(offset + 1);
         mid_traffic();
@@ -1993,6 +2164,140 @@ package eva_bench_pkg;
       check_counts(16);
     endtask
 
+    // All three resets together at their minimum lengths with the time base moved meanwhile,
+    // which is a power-on at a new time
+    task restart_at(bit [39:0] start_time);
+      /* verilator no_inline_task */
+      drain();
+      stop_traffic_settings();
+      late_cores();
+      fork
+        begin
+          evclk_reset_assert();
+          #(evclk_reset_length());
+          evclk_reset_release();
+        end
+        begin
+          uclk_reset_assert();
+          #(uclk_reset_length());
+          uclk_reset_release();
+        end
+        begin
+          rclk_reset_assert();
+          #(rclk_reset_length());
+          rclk_reset_release();
+        end
+        begin
+          #(2.0 * EVCLK_PERIOD);
+          set_time(64'(start_time));
+        end
+      join
+      horizon = 32;
+      for (int m = 0; m < n_match; m++) matcher[m].reset();
+      for (int m = 0; m < MAX_MATCH; m++) programmed[m] = 0;
+      expected_merged = 0;
+      check_first_credits();
+    endtask
+
+    // After an evclk reset with the cores leaving their own resets late, the first packets go out
+    // at the first credits and must carry live stamps. Every core then gets all 64 credits back and
+    // fills its queue with no drop.
+    task late_release_sequence();
+      /* verilator no_inline_task */
+      drain();
+      programs[2] = make_program(0, 0, 0, id_select(8'h40), id_select(8'h41), 16'hFFFF, 24, 1);
+      clear_matcher(2);
+      program_matcher(2, programs[2], 1);
+      bound_latency(1);
+      late_cores();
+      evclk_reset_assert();
+      #(evclk_reset_length());
+      evclk_reset_release();
+      for (int c = 0; c < CORES; c++) begin
+        directed[c].push_back(make_packet(8'h40, 0, 0));
+        directed[c].push_back(make_packet(8'h41, 12'(c), 4'(c)));
+        directed[c].push_back(make_packet(8'h42, 12'(c), 0));
+      end
+      check_first_credits();
+      wait_directed_sent();
+      wait_evclk(int'(horizon) + 60);
+      for (int c = 0; c < CORES; c++) begin
+        if (credits[c] != 64) begin
+          fail($sformatf("core %0d released %0d evclk cycles after the block holds %0d credits, not 64", c,
+                         core_release_delay[c], credits[c]));
+        end
+      end
+      if (matcher[2].crossings < CORES) fail("first packets after an evclk reset did not pair on every core");
+
+      // 1024 packets queue behind the held time base, so the lag bound is off
+      bound_latency(0);
+      hold_time();
+      for (int c = 0; c < CORES; c++) repeat (64) directed[c].push_back(random_packet());
+      wait_directed_sent();
+      run_time(1);
+      drain();
+      check_drops();
+      check_counts(12);
+    endtask
+
+    // Resets alone with the time base near 3 x 2^38. A time zeroed by a reset would put floors
+    // and stamps 2^38 steps away from every live stamp there.
+    task late_time_sequence();
+      /* verilator no_inline_task */
+      int drops_before[CORES];
+      int low;
+      int high;
+      restart_at(40'hC0_0000_0000 + 40'h1_2345);
+      reset_programs();
+      first_b_and_stale_a(2);
+
+      // uclk reset alone in traffic, every core sending from its release on
+      mid_traffic();
+      wait_evclk(150);
+      for (int c = 0; c < CORES; c++) drops_before[c] = expected_drops[c];
+      send_time_log.delete();
+      send_core_log.delete();
+      enter_loose();
+      uclk_reset_assert();
+      credit_quiet_from = u_fall_time + 2.0 * uclk_period + 5.0 * EVCLK_PERIOD;
+      credit_quiet_to = 1.0e12;
+      #(uclk_reset_length());
+      uclk_reset_release();
+      credit_quiet_to = u_rise_time + uclk_period - EVCLK_PERIOD;
+      horizon = 32;
+      for (int m = 0; m < n_match; m++) matcher[m].reset();
+      set_rates(48);
+      wait_evclk(300);
+      traffic_on = 0;
+      wait_evclk(20);
+      check_drops_after_uclk_reset(drops_before);
+
+      // every packet loaded once the flush is surely over must merge, none from before the reset
+      low = 0;
+      high = 0;
+      foreach (send_time_log[i]) begin
+        if (send_time_log[i] > u_rise_time + 3.0 * uclk_period + 5.0 * EVCLK_PERIOD) low++;
+        if (send_time_log[i] > u_rise_time + uclk_period) high++;
+      end
+      resync();
+      note($sformatf("late time base: %0d events merged after the uclk reset, expected %0d to %0d", expected_merged, low, high));
+      if (expected_merged < low || expected_merged > high) begin
+        fail($sformatf("%0d events merged after a uclk reset at time 0x%010h, expected %0d to %0d", expected_merged,
+                       time_now[39:0], low, high));
+      end
+
+      // every core again, scored exactly with the lag bound, at well under the merge rate
+      bound_latency(1);
+      set_rates(8);
+      traffic_on = 1;
+      wait_evclk(500);
+      drain();
+      check_counts(12);
+      first_b_and_stale_a(9);
+
+      late_release_sequence();
+    endtask
+
     // Each reset alone in traffic, at its minimum length
     task test_reset_alone();
       /* verilator no_inline_task */
@@ -2003,8 +2308,121 @@ package eva_bench_pkg;
       reset_evclk_sequence();
       reset_uclk_sequence();
       reset_rclk_sequence(0.2);
+      late_time_sequence();
       check_trigger_status();
       check_drops();
+    endtask
+
+    // A write waits out a uclk reset, and an rclk reset withdraws it about when the uclk side picks
+    // it up. The register then holds its reset value or the whole new one, and no other changes.
+    // The rclk reset falls on the rclk grid, whose synchronizer would otherwise round its effect
+    // to whole rclk cycles, and the end of the uclk reset moves in steps of 0.5 ns around it.
+    task reset_pickup_sequence();
+      /* verilator no_inline_task */
+      drain();
+      stop_traffic_settings();
+      for (int offset = 0; offset < 24; offset++) begin
+        bit [15:0] address;
+        bit [31:0] mask;
+        bit [31:0] new_value;
+        bit [31:0] old_value;
+        bit [31:0] value;
+        bit        acknowledged;
+        bit        ok;
+        real       request_time;
+        real       withdraw_time;
+        real       release_time;
+        int        m;
+        int        target;
+        m = offset % n_match;
+        case (offset % 3)
+          0: target = REG_THRESHOLD;
+          1: target = REG_WINDOW;
+          default: target = -1;
+        endcase
+        address = target < 0 ? ADDR_HORIZON : matcher_address(m, target);
+        mask = target == REG_WINDOW ? 32'hFFFF_FFFF : 32'h0000_FFFF;
+        new_value = {8'hC0 | 8'(offset), 8'h5A, 8'hA0 | 8'(offset), 8'h3C + 8'(offset)};
+        old_value = target < 0 ? 32'd32 : 32'd0;
+
+        // the request is raised with uclk already in reset
+        port_acquire();
+        wait_rclk(1);
+        wait_ack_low();
+        uclk_reset_assert();
+        #(3.0);
+        wait_rclk(1);
+        pins.reg_write = 1;
+        pins.reg_addr = address;
+        pins.reg_wdata = new_value;
+        pins.reg_req = 1;
+        accesses++;
+        acknowledged = 0;
+        request_time = $realtime;
+
+        // The rclk reset pin falls 0.8 ns after the third edge from here. The master's own reset
+        // passes a synchronizer like the block's, so reg_req stays up until the sixth edge, where
+        // the block's rclk side is cleared too. uclk_rst_n rises from 7 ns before that edge to
+        // 4.5 ns after it.
+        withdraw_time = request_time - RCLK_DELAY + 6.0 * RCLK_PERIOD;
+        release_time = withdraw_time - 7.0 + 0.5 * offset;
+        fork
+          begin
+            #(release_time - $realtime);
+            uclk_reset_release();
+          end
+        join_none
+        for (int cycle = 1; cycle <= 5; cycle++) begin
+          wait_rclk(1);
+          if (pins.reg_ack === 1'b1 && pins.reg_req) begin
+            pins.reg_req = 0;
+            acknowledged = 1;
+          end
+          if (cycle == 3) begin
+            #(0.3);
+            rclk_reset_assert();
+          end
+        end
+        wait_rclk(1);
+        pins.reg_req = 0;
+        #(r_reset_fall_time + rclk_reset_length() - $realtime);
+        rclk_reset_release();
+        while (u_pin_low) wait_rclk(1);
+        horizon = 32;
+        for (int i = 0; i < n_match; i++) matcher[i].reset();
+        expected_merged = 0;
+
+        reg_access_held(0, address, random(), value, ok);
+        port_release();
+        value &= mask;
+        if (acknowledged && value != (new_value & mask)) begin
+          fail($sformatf("write of 0x%04h acknowledged before an rclk reset reads back 0x%08h, not 0x%08h", address, value,
+                         new_value & mask));
+        end else if (value != old_value && value != (new_value & mask)) begin
+          fail($sformatf("write of 0x%04h withdrawn %0.2f ns from the end of a uclk reset left 0x%08h, neither 0x%08h nor 0x%08h",
+                         address, withdraw_time - release_time, value, old_value, new_value & mask));
+        end
+        if (value == (new_value & mask)) begin
+          if (target < 0) horizon = value[15:0];
+          else void'(matcher[m].write(target, new_value));
+        end
+        begin
+          string outcome;
+          outcome = value == (new_value & mask) ? "executed" : "withdrawn";
+          if (acknowledged) outcome = {outcome, ", acknowledged before"};
+          note($sformatf("uclk reset ends %0.2f ns before the rclk side clears: write of 0x%04h %s", withdraw_time - release_time,
+                         address, outcome));
+        end
+
+        // nothing else changed
+        check_read(ADDR_HORIZON, {16'd0, horizon}, '1, "after a withdrawn write");
+        for (int i = 0; i < n_match; i++) begin
+          if (i == m || offset % 6 == 5) check_matcher_registers(i);
+          else check_read(matcher_address(i, target < 0 ? REG_WINDOW : target), 0, '1, "after a withdrawn write");
+        end
+        check_read(ADDR_TRIG_STATUS + 16'(offset % CORES), 0, '1, "after a withdrawn write");
+      end
+      for (int m = 0; m < MAX_MATCH; m++) programmed[m] = 0;
     endtask
 
     // All resets together from a random state, each at its minimum length
@@ -2022,6 +2440,7 @@ package eva_bench_pkg;
         wait_evclk(50 + random_below(300));
         #(0.01 * random_below(100));
         enter_loose();
+        late_cores();
         fork
           begin
             evclk_reset_assert();
@@ -2065,6 +2484,182 @@ package eva_bench_pkg;
       reset_programs();
       ack_percent = 50;
       reset_rclk_sequence(0.45);
+      reset_pickup_sequence();
+      check_trigger_status();
+      check_drops();
+    endtask
+
+    // TEST: SCAN CLOCKING
+    // With scan_mode high and scan_en low the clock muxes put every domain on scan_clk. The
+    // functional clocks are stopped, so the time base, the packets and the register port are
+    // driven here at scan_clk edges and the edge processes above stay idle.
+    longint    s_edge;
+    bit [39:0] scan_stamps[8];   // time base seen at each scan_clk edge
+    bit        scan_active;
+    bit [31:0] scan_records[$];
+
+    task switch_clocks(bit scan);
+      /* verilator no_inline_task */
+      functional_stopped = 1;
+      scan_clock_stopped = 1;
+      #(2.0 * SCAN_PERIOD);
+      pins.scan_mode = scan;
+      pins.scan_en = 0;
+      #(SCAN_PERIOD);
+      scan_clock_stopped = 0;
+      if (!scan) functional_stopped = 0;
+    endtask
+
+    // The time steps at every falling scan_clk edge, half a cycle from the edges that sample it
+    task scan_watch();
+      /* verilator no_inline_task */
+      while (scan_active) begin
+        @(posedge pins.scan_clk);
+        s_edge++;
+        scan_stamps[s_edge[2:0]] = time_now[39:0];
+        #(1.0);
+        for (int c = 0; c < CORES; c++) begin
+          if (pins.ev_credit[c] === 1'b1) credits[c]++;
+        end
+        if (pins.trig_record_valid === 1'b1) scan_records.push_back(pins.trig_record);
+        @(negedge pins.scan_clk);
+        set_time(time_now + 1);
+      end
+    endtask
+
+    task wait_scan(int cycles);
+      /* verilator no_inline_task */
+      repeat (cycles) @(posedge pins.scan_clk);
+      #(2.0);
+    endtask
+
+    task scan_access(input bit write, input bit [15:0] address, input bit [31:0] data, output bit [31:0] result);
+      /* verilator no_inline_task */
+      int waited;
+      wait_scan(1);
+      pins.reg_write = write;
+      pins.reg_addr = address;
+      pins.reg_wdata = data;
+      pins.reg_req = 1;
+      accesses++;
+      waited = 0;
+      do begin
+        wait_scan(1);
+        waited++;
+      end while (pins.reg_ack !== 1'b1 && waited < 100);
+      if (pins.reg_ack !== 1'b1) fail($sformatf("scan mode: no acknowledge for %s of 0x%04h", write ? "write" : "read", address));
+      result = pins.reg_rdata;
+      pins.reg_req = 0;
+      waited = 0;
+      do begin
+        wait_scan(1);
+        waited++;
+      end while (pins.reg_ack !== 1'b0 && waited < 100);
+      if (pins.reg_ack !== 1'b0) fail($sformatf("scan mode: reg_ack stuck high after the access of 0x%04h", address));
+    endtask
+
+    // One packet loaded at the next scan_clk edge; returns its stamp
+    task scan_send(int core, bit [23:0] packet, output eva_event_t item);
+      /* verilator no_inline_task */
+      wait_scan(1);
+      if (credits[core] == 0) fail($sformatf("scan mode: core %0d holds no credit", core));
+      credits[core]--;
+      item.core = core;
+      item.packet = packet;
+      item.serial = serial++;
+      item.stamp = scan_stamps[3'(s_edge - 3)];
+      pins.ev_data[24 * core +: 24] = packet;
+      pins.ev_valid[core] = 1'b1;
+      sent_total++;
+      wait_scan(1);
+      pins.ev_valid = 0;
+    endtask
+
+    task test_scan_clock();
+      /* verilator no_inline_task */
+      bit [31:0]  value;
+      bit [31:0]  expected;
+      eva_event_t a_item;
+      eva_event_t b_item;
+      int         waited;
+      watchdog_ns = 40000.0;
+      power_on(40'h0A_BCDE_F000);
+      bound_latency(1);
+      programs[0] = make_program(0, 0, 0, id_select(8'h6A), id_select(8'h6B), 16'hFFFF, 100, 1);
+      program_matcher(0, programs[0], 1);
+      directed_pair(6, make_packet(8'h6A, 0, 0), make_packet(8'h6B, 0, 0), 3);
+      run_time(1);
+      drain();
+      acknowledge(6);
+      check_trigger_status();
+
+      note("scan mode: uclk, evclk and rclk stopped, every domain on scan_clk");
+      switch_clocks(1);
+      scan_active = 1;
+      fork
+        scan_watch();
+      join_none
+      wait_scan(8);
+
+      // register write and read back
+      scan_access(1, matcher_address(1, REG_WINDOW), 32'h1357_9BDF, value);
+      void'(matcher[1].write(REG_WINDOW, 32'h1357_9BDF));
+      scan_access(0, matcher_address(1, REG_WINDOW), random(), value);
+      if (value !== 32'h1357_9BDF) fail($sformatf("scan mode: WINDOW of matcher 1 reads 0x%08h, expected 0x13579bdf", value));
+      scan_access(0, ADDR_ID, random(), value);
+      if (value !== id_value(n_match)) fail($sformatf("scan mode: ID reads 0x%08h", value));
+
+      // a pair through the queue, the merge, a matcher and the trigger unit
+      scan_send(6, make_packet(8'h6A, 12'd1, 4'd2), a_item);
+      wait_scan(3);
+      scan_send(6, make_packet(8'h6B, 12'd3, 4'd4), b_item);
+      if (b_item.stamp - a_item.stamp != 40'd5) fail("scan mode: the pair is not 5 steps apart");
+      void'(matcher[0].process(a_item));
+      if (!matcher[0].process(b_item)) fail("scan mode: the pair does not cross in the model");
+      expected_merged += 2;
+      waited = 0;
+      while (scan_records.size() == 0 && waited < 200) begin
+        wait_scan(1);
+        waited++;
+      end
+      expected = make_record(6, 6'b000001, 8'h6B, b_item.stamp);
+      if (scan_records.size() == 0) begin
+        fail("scan mode: no trigger record for the pair");
+      end else begin
+        if (scan_records[0] !== expected) begin
+          fail($sformatf("scan mode: record %s, expected %s", record_text(scan_records[0]), record_text(expected)));
+        end
+        if (pins.trig_irq !== 16'h0040) fail($sformatf("scan mode: trig_irq %04h with the record of core 6", pins.trig_irq));
+        note($sformatf("scan mode: record %s %0d scan_clk cycles after the B event", record_text(scan_records[0]), waited));
+      end
+      scan_access(0, counter_address(0, 6, 5), random(), value);
+      if (value !== {16'd0, matcher[0].count[6][5]}) begin
+        fail($sformatf("scan mode: counter m0 c6 b5 reads 0x%08h, expected %0d", value, matcher[0].count[6][5]));
+      end
+      scan_access(1, ADDR_SNAPSHOT, random(), value);
+      scan_access(0, ADDR_MERGED_COUNT, random(), value);
+      if (value != expected_merged) fail($sformatf("scan mode: MERGED_COUNT %0d, expected %0d", value, expected_merged));
+
+      // the acknowledge clears the interrupt
+      pins.trig_ack[6] = 1'b1;
+      wait_scan(1);
+      pins.trig_ack = 0;
+      wait_scan(3);
+      if (pins.trig_irq !== 16'h0000) fail($sformatf("scan mode: trig_irq %04h after the acknowledge", pins.trig_irq));
+      if (scan_records.size() != 1) fail($sformatf("scan mode: %0d records for one crossing", scan_records.size()));
+      scan_active = 0;
+      wait_scan(2);
+
+      switch_clocks(0);
+      note("functional mode again");
+      wait_uclk(10);
+      check_counter(0, 6, 5);
+      check_matcher_registers(1);
+      check_trigger_status();
+      directed_pair(6, make_packet(8'h6A, 0, 0), make_packet(8'h6B, 0, 0), 5);
+      run_time(1);
+      drain();
+      check_counts(8);
       check_trigger_status();
       check_drops();
     endtask
@@ -2077,6 +2672,10 @@ package eva_bench_pkg;
       ev_edge = 0;
       u_edge = 0;
       r_edge = 0;
+      functional_stopped = 0;
+      scan_clock_stopped = 0;
+      s_edge = 0;
+      scan_active = 0;
       time_now = 0;
       time_count = 0;
       expected_merged = 0;
@@ -2095,10 +2694,12 @@ package eva_bench_pkg;
       reg_ack_previous = 0;
       ack_settling = 0;
       last_access_start = 0.0;
+      last_ack_time = 0.0;
       port_ticket = 0;
       port_serving = 0;
       u_fall_time = 0.0;
       u_rise_time = 0.0;
+      r_reset_fall_time = 0.0;
       readout_running = 0;
       readout_count = 0;
       latency_limit = 0;
@@ -2117,6 +2718,8 @@ package eva_bench_pkg;
         starved[c] = 0;
         first_credit_edge[c] = -1;
         ack_once[c] = 0;
+        core_release_delay[c] = 0;
+        core_release_edge[c] = 0;
       end
       for (int i = 0; i < 8; i++) stamp_history[i] = 0;
       for (int i = 0; i < 4; i++) ack_ring[i] = 0;
@@ -2152,6 +2755,7 @@ package eva_bench_pkg;
         "readout": test_readout();
         "reset_alone": test_reset_alone();
         "reset_together": test_reset_together();
+        "scan_clock": test_scan_clock();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
@@ -2205,15 +2809,16 @@ module dawsonite_eva_tb;
     void'($value$plusargs("period_ns=%f", period));
     forever begin
       #(eva_bench::UCLK_PHASE + toggles * period / 2.0 - $realtime);
-      pins.uclk = ~pins.uclk;
+      if (!bench.functional_stopped || pins.uclk) pins.uclk = ~pins.uclk;
       toggles++;
     end
   end
 
+  // A stopped clock finishes its high phase and then stays low, so it restarts with a full pulse
   initial begin : evclk_generator
     forever begin
       #(eva_bench::EVCLK_PERIOD / 2.0);
-      pins.evclk = ~pins.evclk;
+      if (!bench.functional_stopped || pins.evclk) pins.evclk = ~pins.evclk;
     end
   end
 
@@ -2221,14 +2826,14 @@ module dawsonite_eva_tb;
     #(eva_bench::RCLK_PHASE);
     forever begin
       #(eva_bench::RCLK_PERIOD / 2.0);
-      pins.rclk = ~pins.rclk;
+      if (!bench.functional_stopped || pins.rclk) pins.rclk = ~pins.rclk;
     end
   end
 
   initial begin : scan_clock_generator
     forever begin
       #(eva_bench::SCAN_PERIOD / 2.0);
-      pins.scan_clk = ~pins.scan_clk;
+      if (!bench.scan_clock_stopped || pins.scan_clk) pins.scan_clk = ~pins.scan_clk;
     end
   end
 
