@@ -1,0 +1,36 @@
+source checks/layout.tcl
+
+set stage [need CHECK_STAGE]
+set target 54.0
+set tolerance 2.0
+
+# AREAS
+# Cells leave out taps, fill and decap, and macros count whole.
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+if {$core_area <= 0} { error "the layout has no core" }
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+    } elseif {[physical_only $master]} {
+        set tap_area [expr {$tap_area + [master_area $master]}]
+    } else {
+        set cell_area [expr {$cell_area + [master_area $master]}]
+        incr cells
+    }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+puts "stage\tcells\tcell_um2\tmacro_um2\tphysical_um2\tcore_um2\tutilization_pct"
+puts [format "%s\t%d\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f" $stage $cells $cell_area $macro_area $tap_area $core_area $utilization]
+
+# The outline is sized for the starting utilization. Later stages are reported only.
+if {$stage eq "floorplan" && abs($utilization - $target) > $tolerance} {
+    puts [format "MISS utilization at the floorplan %.1f%%, target %.0f%% within %.0f" $utilization $target $tolerance]
+    exit 1
+}

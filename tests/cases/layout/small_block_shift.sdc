@@ -1,0 +1,2 @@
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_case_analysis 1 [get_ports {scan_mode scan_en}]
