@@ -46,3 +46,11 @@ EQUIVALENCE = rm -rf $(1) && mkdir -p $(1)/in && \
 	  echo "budget_wall_s: 900"; } > $(1)/job.yaml && \
 	cd $(1) && $(EQCHECK) --config job.yaml > equivalence.log 2>&1
 comma = ,
+
+# GDS merge of a routed DEF with the cells' layouts: $(call GDS_MERGE,SCRIPT) followed by its options
+PYTHON_EXE ?= python3
+GDS_MERGE = $(PYTHON_EXE) $(1)
+
+# Four-state simulation of a testbench: $(call SIMULATE,TOP,SOURCES AND PLUSARGS)
+SIM_THREADS ?= 4
+SIMULATE = $(POPPY) sim --top $(1) --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(2)
