@@ -7,16 +7,18 @@ REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 
 RTL = $(sort $(wildcard rtl/*.v))
-SDC_FILES = constraints/func.sdc constraints/flow.sdc
+SDC_FILES = constraints/func.sdc constraints/flow.sdc constraints/shift.sdc constraints/flow_shift.sdc
 FLOW_SDC = constraints/flow.sdc
 KIT_SCRIPTS = flow/kit.tcl
+FLOW_PROCS = flow/clock_report.tcl flow/modes.tcl
 
 export FLOW_HOME
 export RESULTS = $(BUILD)
 export REPORTS
 export SDC = $(FLOW_SDC)
+export SHIFT_SDC = constraints/flow_shift.sdc
 
-.PHONY: all ci ci-flow check-floorplan-selftest signoff-sources signoff-early synth floorplan place picture check-floorplan equivalence build-folder tool-versions clean
+.PHONY: all ci ci-flow check-floorplan-selftest signoff-sources signoff-early synth floorplan place cts route finish gds views signoff picture check-floorplan equivalence build-folder tool-versions clean
 
 all: ci-flow
 
@@ -78,18 +80,18 @@ place: floorplan
 	@cat $(REPORTS)/3_place_clocks.rpt
 
 cts: place
-	$(call stage,cts,$(BUILD)/3_place.odb $(KIT_SCRIPTS) flow/cts.tcl flow/clock_report.tcl $(SDC_FILES),\
+	$(call stage,cts,$(BUILD)/3_place.odb $(KIT_SCRIPTS) flow/cts.tcl $(FLOW_PROCS) $(SDC_FILES),\
 		$(BUILD)/4_cts.odb,\
 		$(call LAYOUT,flow/cts.tcl,$(LOGS)/4_cts.log))
 	@cat $(REPORTS)/4_cts_clocks.rpt
 
 route: cts
-	$(call stage,route,$(BUILD)/4_cts.odb $(KIT_SCRIPTS) flow/route.tcl flow/clock_report.tcl $(SDC_FILES),\
+	$(call stage,route,$(BUILD)/4_cts.odb $(KIT_SCRIPTS) flow/route.tcl $(FLOW_PROCS) $(SDC_FILES),\
 		$(BUILD)/5_route.odb,\
 		$(call LAYOUT,flow/route.tcl,$(LOGS)/5_route.log))
 
 finish: route
-	$(call stage,finish,$(BUILD)/5_route.odb $(KIT_SCRIPTS) flow/finish.tcl flow/clock_report.tcl $(SDC_FILES),\
+	$(call stage,finish,$(BUILD)/5_route.odb $(KIT_SCRIPTS) flow/finish.tcl $(FLOW_PROCS) $(SDC_FILES),\
 		$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef,\
 		$(call LAYOUT,flow/finish.tcl,$(LOGS)/6_1_finish.log))
 	@cat $(REPORTS)/6_final_clocks.rpt
@@ -115,10 +117,10 @@ VIEWS = $(BUILD)/views
 MODES = func shift
 CORNERS = slow fast
 views: gds
-	$(call stage,views,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(KIT_SCRIPTS) flow/views.tcl flow/clock_report.tcl \
-		constraints/func.sdc constraints/shift.sdc,\
+	$(call stage,views,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(KIT_SCRIPTS) flow/abstract.tcl flow/views.tcl \
+		$(FLOW_PROCS) constraints/func.sdc constraints/shift.sdc,\
 		$(VIEWS)/dawsonite_eva.lef $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/dawsonite_eva_$(mode)_$(corner).lib)),\
-		$(call LAYOUT,flow/views.tcl,$(LOGS)/6_3_abstract.log) && \
+		$(call LAYOUT,flow/abstract.tcl,$(LOGS)/6_3_abstract.log) && \
 		$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
 			MODE=$(mode) CORNER=$(corner) $(call LAYOUT,flow/views.tcl,$(LOGS)/6_3_views_$(mode)_$(corner).log) && )) \
 		$(foreach corner,$(CORNERS),cp $(BUILD)/6_final.spef $(VIEWS)/dawsonite_eva_$(corner).spef && ) \
@@ -127,12 +129,14 @@ views: gds
 
 # Sign-off rebuilds every stage from the sources, runs the sign-off command on both modes and
 # corners, and then the project's own checks where they are present. Their failures count too.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
 -include checks/checks.mk
 signoff: build-folder
 	$(MAKE) clean
 	$(MAKE) gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
 	if [ -f checks/checks.mk ]; then $(MAKE) own-checks || status=1; fi; \
 	exit $$status
 

@@ -120,6 +120,9 @@ set queue_height [um [$queue_master getHeight]]
 set tile [expr {$core_width / 8.0}]
 set north_y [expr {$core_top - $queue_height}]
 set south_y $core_bottom
+# Back-to-back macros keep at least 0.1 um apart, since their obstructions fill M1 to M3
+# and a sliver between them breaks the spacing rules.
+set back_gap 0.1
 dict for {core inst} $queues {
     set column [expr {$core % 8}]
     set pair_left [expr {$core_left + 2 * $tile * ($column / 2)}]
@@ -127,7 +130,7 @@ dict for {core inst} $queues {
         set x [expr {0.054 * ceil($pair_left / 0.054)}]
         set orientation [expr {$core < 8 ? "MY" : "R180"}]
     } else {
-        set x [expr {0.054 * floor(($pair_left + 2 * $tile - $queue_width) / 0.054)}]
+        set x [expr {0.054 * floor(($pair_left + 2 * $tile - $queue_width - $back_gap) / 0.054)}]
         set orientation [expr {$core < 8 ? "R0" : "MX"}]
     }
     place $inst $x [expr {$core < 8 ? $north_y : $south_y}] $orientation

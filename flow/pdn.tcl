@@ -25,30 +25,25 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 21.6 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.4
 
-# M8 runs east-west at one pitch over the centre band and twice as densely over the queue
-# bands, where the 64x64 macros and the ingress logic draw most of the current. The extra
-# straps fall half a pitch between the regular ones.
-set m8_pitch 21.6
-set m8_offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch $m8_pitch -offset $m8_offset
-set core [$block getCoreArea]
-set core_height [um [expr {[$core yMax] - [$core yMin]}]]
-set band_depth 0.0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
-        set band_depth [expr {max($band_depth, [um [[$inst getMaster] getHeight]])}]
+# M9 runs north-south under the cluster's pads, as the integration notes place them: 16 um
+# pads on a 50 um grid for each rail, VDD centred at (25 + 50i, 25 + 50j) um from the die's
+# lower left corner and VSS 25 um further east. Three straps of a rail lie under each pad
+# column, so that every pad lands on all three; the column of VSS pads on the west edge of the
+# die covers only the east one.
+set pad_pitch 50.0
+set core_left [um [[$block getCoreArea] xMin]]
+foreach {net pad_x} {VDD 25.0 VSS 50.0} {
+    foreach shift {-5.5 0.0 5.5} {
+        add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $pad_pitch -nets $net \
+            -offset [expr {fmod($pad_x + $shift - $core_left + $pad_pitch, $pad_pitch)}]
     }
 }
-set band_straps [expr {int(ceil($band_depth / $m8_pitch))}]
-set south_offset [expr {$m8_offset + $m8_pitch / 2.0}]
-set north_first [expr {int(floor(($core_height - $band_depth - $south_offset) / $m8_pitch))}]
-set north_offset [expr {$south_offset + $north_first * $m8_pitch}]
-foreach offset [list $south_offset $north_offset] {
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch $m8_pitch -offset $offset \
-        -number_of_straps $band_straps
-}
+
+# M8 carries nothing but supply, so it runs east-west at a tight pitch. Each rail is fed only
+# every 50 um across the die, and M8 spreads the current from the pad columns sideways; the
+# queue bands, which draw the most, get no sparser grid than the rest.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 1.8
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -62,10 +57,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The register files have M4 supply stripes across their width. M5 straps over each macro
 # take them up to the core's M6 straps. The grid keeps no halo of its own, so the core straps
 # reach the rail ends that the row cut leaves beside each macro.
+# Each macro draws its current at its pins, so it also gets two pairs of M7 straps of its own
+# that join the M6 straps under them to the M8 mesh above. Without them the queue macros in
+# the corners, 30 um from the nearest pad column, dropped over 4%.
 define_pdn_grid -name macros -macro -cells {fakeregfile_64x64 fakeregfile_128x64} -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.64 -pitch 4.0 -offset 1.2
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 
