@@ -12,32 +12,49 @@ functional and scan shift modes.
 
 ![Placed floorplan](runs/placed.png)
 
-The placed floorplan (run 2): queue tiles of cores 0 to 7 in the north band and 8 to 15 in
-the south band, the merge tree and register port in the centre band, the three counter
-stores east of the root.
+The placed floorplan: queue tiles of cores 0 to 7 in the north band and 8 to 15 in the
+south band, the merge tree, register port and matchers in the centre band, and the three
+counter stores east of the root. The routed block is in `runs/routed.png`.
 
-The block is **not signed off**. The layout has been taken through placement only, and the
-clock trees, routing and the whole sign-off run are the next work.
+## Status
+
+The layout of commit `35ee227` gave **SIGNOFF PASS** in a whole sign-off run (run 4 in
+`runs/runs.rst`), after a clean `make signoff` rebuild in which every own check passed.
+The RTL is frozen as of commit `5d52792`, with the outline below. Hand-off to chip
+integration and the acceptance of the abstract are still ahead.
+
+| outline | value |
+|---|---|
+| die | 194.508 x 129.600 um (3:2, wide sides north and south) |
+| core | 190.188 x 125.280 um, 54.0% utilization at the floorplan |
+| cells | 47,905 after synthesis, 53,321 as placed, 62,955 in the final layout |
+| macros | 16 `fakeregfile_64x64`, 3 `fakeregfile_128x64` |
 
 ## Targets
 
-Figures come from commit `d768ebd` (runs 1 and 2 in `runs/runs.rst`) unless a row says
-otherwise. "Not measured" means the stage that gives the figure has not been run yet.
+All figures are from run 4 (commit `35ee227`). Figures on paths through the register
+files, the macro power and the IR drop rest on the macros' typical-only views and are
+estimates.
 
-| target | limit | measured | source |
+| target | limit | measured | measured by |
 |---|---|---|---|
-| setup at SS, uclk (placement, ideal clocks) | 0 ps, trial bar -47 ps | +81.3 ps | run 2 |
-| setup at SS, evclk / rclk (placement) | 0 ps | +183.8 ps / +2,226.7 ps | run 2 |
-| setup and hold at SS and FF in func and shift, with OCV | 0 ps | not measured | needs the routed layout |
-| hold buffers | < 10% of standard-cell area | not measured | needs hold repair |
-| uclk and evclk insertion delay / skew | 350 ps / 80 ps | not measured | needs the clock tree |
-| skew across the 16 interrupt registers | 30 ps | not measured | needs the clock tree |
-| SLVT share | 32% of cells | not measured at N_MATCH 3 | own check to come |
-| tree output to interrupt pin | 9 uclk cycles | 7 by design | own check to come |
-| merged events per 1,000 uclk cycles | at least 1,000 | see the bench | `signoff --only bench` |
-| static IR drop per rail | 3% | not measured | needs the routed layout |
-| utilization at the floorplan | 54% | 54.5% | run 2 |
-| cells as placed | about 50,000 | 49,480 (without taps) | run 2 |
+| setup, func, SS / FF | 0 ps | +36.6 / +201.1 ps | sign-off |
+| hold, func, SS / FF | 0 ps | +29.7 / +8.0 ps | sign-off |
+| setup, shift, SS | 0 ps | +4.23 ns | sign-off |
+| hold, shift, SS / FF | 0 ps | +24.9 / +8.0 ps | sign-off |
+| hold buffers | < 10% of standard-cell area | 6.08% (576 um2) | own check |
+| uclk insertion delay / skew | 350 / 80 ps | 251 ps latest, 238 mean / 27.7 ps | own check |
+| evclk insertion delay / skew | 350 / 80 ps | 202 ps latest, 197 mean / 11.9 ps | own check |
+| skew across the 16 interrupt registers | 30 ps | 0.7 ps | own check |
+| time-base bit-to-bit skew to the first stage | 100 ps | uclk 65.3, evclk 48.3 ps | own check |
+| SLVT share | 32% of cells | 2.9% | own check |
+| tree output to interrupt pin | 9 uclk cycles | 7 | own check |
+| merged events per 1,000 uclk cycles | at least 1,000 | 1,000 | bench, workload run |
+| static IR drop per rail | 3% | 2.75% (19.2 mV) | sign-off |
+| port register skew | 30 ps | 11.8 ps | sign-off |
+| DRC, LVS, router markers | none | 0, pass, 0 | sign-off |
+| utilization at the floorplan | 54% | 54.0% | own check |
+| cells as placed | about 50,000 | 53,321 | flow report |
 
 ## Using the repository
 
@@ -48,11 +65,19 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off checks that need only the sources (lock, design, bench and mutants),
 the flow through placement with its own checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies), the equivalence of the placed netlist
-with the RTL, the floorplan and scan check, and the early sign-off on the placed layout.
+with the RTL, the floorplan and scan check with its bad-input test, and the early sign-off
+on the placed layout. It takes about 8 minutes on 8 cores.
 
-`make place` builds the placed layout in `build/dawsonite_eva/`, each stage kept until the
-content of its inputs changes. `build/` may be a link to a cache folder. `make picture`
-draws the placed floorplan.
+- `make place`, `make cts`, `make route`, `make gds`: the layout in `build/dawsonite_eva/`,
+  each stage kept until the content of its inputs changes. `build/` may be a link to a
+  cache folder.
+- `make signoff`: a clean rebuild to GDS, the whole sign-off in both modes at SS, TT and FF,
+  then `make own-checks`. Add `SIGNOFF_ARGS=--record` after a change that moves the figures.
+- `make own-checks` and `make own-checks-selftest`: the project's checks of the targets that
+  sign-off does not measure (`checks/`), and each of them failing on its own bad input.
+- `make views`: the hand-off views (GDS, LEF, Liberty for each mode at SS and FF, netlist,
+  SPEF and SDC) in `build/dawsonite_eva/views/`.
+- `make picture`: the placed floorplan.
 
 The tools that the project needs are the `signoff` command, which is the project's
 sign-off, OpenROAD, KLayout, Yosys and Verilator, and the synthesis, layout, simulation and
@@ -66,9 +91,23 @@ equivalence tools named in `tools/README.rst`, which also says which tool runs e
 - `doc/design_review.rst`: faults found in the plan, their fixes and the tests that cover them
 - `runs/`: the run table and a record of each run that decided something
 
-## Open
+## Known weaknesses and what was not done
 
-- Clock trees, hold repair, routing, GDS, hand-off views and the whole sign-off run.
-- The project's own checks of insertion delay, skew, SLVT share, hold-buffer area,
-  latency, the time-base skew, the scan shift simulation and the four-state simulation.
-- The floorplan IR-drop estimate that the plan asks for.
+- Four mutants survive the bench (a matcher's count request stuck at 1 in the readout mux,
+  the acknowledge term in the read-data load, the pipeline-empty term of the clear sweep,
+  and a refilling leaf shown as a floor). None changes what the ports show within the
+  specification, and the mutant bars are met (29 of 30, 17 of 20).
+- The bench cannot see a time pipeline that reset and refilled within 5 cycles after an
+  evclk reset, the rclk side's wait for the acknowledge to fall after an rclk reset, or zero
+  floors for a few cycles after a uclk reset, because a core that keeps the credit rule and
+  a master that keeps the handshake never reach them.
+- Scan takes 3.83% of standard-cell area in hold buffers, over the 3% that the plan set
+  aside for it, within the 10% limit.
+- The clock trunks use a 5x-width rule on M5 and M7 and double spacing on M6, since those
+  layers allow no double-width wire.
+- The kit has one set of RC rules, so the SS and FF parasitics are the same extraction.
+- The IR feed points in the sign-off configuration are drawn for this die, and the early
+  IR estimate at the floorplan that the plan asked for was not run. The routed layout's
+  figure stands in its place.
+- The hand-off views are built by `make views` but not committed, so sign-off's `rebuilt`
+  check has nothing to compare.
