@@ -62,11 +62,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off checks that need only the sources (lock, design, bench and mutants),
-the flow through placement with its own checks (unconstrained endpoints, constraints that
-match nothing, illegal macros, unconnected supplies), the equivalence of the placed netlist
-with the RTL, the floorplan and scan check with its bad-input test, and the early sign-off
-on the placed layout. It takes about 8 minutes on 8 cores.
+It runs the sign-off checks that need only the sources (lock, design, bench, coverage and
+mutants), the flow through placement with its own checks (unconstrained endpoints,
+constraints that match nothing, illegal macros, unconnected supplies), the equivalence of
+the placed netlist with the RTL, the floorplan and scan check with its bad-input test, and
+the early sign-off on the placed layout. It takes about 9 minutes on 8 cores.
 
 - `make place`, `make cts`, `make route`, `make gds`: the layout in `build/dawsonite_eva/`,
   each stage kept until the content of its inputs changes. `build/` may be a link to a
