@@ -35,17 +35,17 @@ bench's plusargs (``test=NAME``).
        merge to 975 per 1,000 cycles, and a read meeting a write of               same-address forward, never stalling the merge.                 test=readout
        the same word on one edge is undefined.
 8      Advancing the macro clocks for hold spreads the arrivals to 85   high      Skew over register clock pins, macro clock pins in a window     own skew and hold checks
-       to 90 ps, over the 80 ps skew limit. Without it, 1,570 macro               of their own, HB delay cells first, hold budget by source.      (run 4: 27.7 ps, 6.08%)
+       to 90 ps, over the 80 ps skew limit. Without it, 1,570 macro               of their own, HB delay cells first, hold budget by source.      (run 5: 32.4 ps, 6.06%)
        inputs need about 30 ps of hold each.
-9      Static IR drop near 3% with one feed point per bump at 1.9       high      Feed pitch fixed in the integration notes, fed at the M9        sign-off ir (run 4:
+9      Static IR drop near 3% with one feed point per bump at 1.9       high      Feed pitch fixed in the integration notes, fed at the M9        sign-off ir (run 5:
        W/mm2 (estimate).                                                          strap under each pad, mesh sized for 2%.                        2.72%)
 10     uclk insertion delay of 370 to 390 ps with an LVT tree, the      medium    SLVT clock buffers, muxes and gates, gates at the leaves,       own insertion check
-       root mux and a gate (estimate).                                            trunks on M5 to M7 with a wide rule.                            (run 4: 238 ps mean)
+       root mux and a gate (estimate).                                            trunks on M5 to M7 with a wide rule.                            (run 5: 244 ps mean)
 11     With ``scan_en`` held at 1 the timer passes no edge through      medium    The flow's constraints leave ``scan_en`` free. Only the         sign-off slack in shift
-       the clock gates, so shift hold behind them is never repaired.              sign-off shift constraints hold it at 1.                        (run 4: +2.8 ps at FF)
+       the clock gates, so shift hold behind them is never repaired.              sign-off shift constraints hold it at 1.                        (run 5: +2.8 ps at FF)
 12     Chains stitched by location alone cross clock domains in every   medium    Stitch within one domain at a time, end no chain on a           own floorplan and scan
        tile, can end on a synchronizer's first stage, and a chain hop             synchronizer's first stage, bound func-mode hops.               check, sign-off crossings
-       is unbounded in func mode.                                                                                                                 (run 4)
+       is unbounded in func mode.                                                                                                                 (run 5)
 13     The ageing sweep compared stamps with uclk time. An A event      high      Age against the merged time, the stamp of the latest root       test=idle_horizon
        that the horizon holds back is already older than the window               item.
        when it is stored, and is cleared before its B arrives.

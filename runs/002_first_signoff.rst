@@ -46,14 +46,20 @@ Diagnosis and fixes:
   The bench now judges nothing in that window.
 - Mutants (19 of 30) failed only because the bench was changing during the run.
 
-Clean rebuild (run 4)
-=====================
+Clean rebuilds (runs 4 and 5)
+=============================
 
-``make signoff`` at ``35ee227`` rebuilt every stage to GDS in about 4 minutes (synthesis 11
-s, floorplan 3 s, placement 21 s, clock trees 80 s, routing 76 s, finish 19 s, GDS 10 s)
-and ran the sign-off in about 30. Every check passed except ``record``, which needs
-``runs/signoff.csv``. A second run on the same layout with ``--record`` wrote that file
-and gave the verdict:
+A clean ``make signoff`` rebuilt every stage to GDS in about 4 minutes (synthesis 11 s,
+floorplan 3 s, placement 21 s, clock trees 80 s, routing 76 s, finish 19 s, GDS 10 s) and
+ran the sign-off in about 30. In run 4 every check passed except ``record``, which needs
+``runs/signoff.csv``, and a second sign-off on that layout with ``--record`` passed.
+
+Run 4 is not the one we keep. Its synthesis gave 47,924 cells where the committed files
+give 48,022 on every rebuild, because the merge node in the working copy was then one of
+the variants tried during the floor fix. Sign-off's ``rtl`` check proved that layout equal
+to the committed RTL, but make could not rebuild it. Run 5 repeated ``make signoff
+SIGNOFF_ARGS=--record`` from commit ``041fb35`` and gave the verdict below, with every own
+check passing after it:
 
 .. code-block:: text
 
@@ -67,23 +73,23 @@ and gave the verdict:
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS dawsonite_eva: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The sign-off figures (SS is 0.63 V and 100 C, FF 0.77 V and 0 C, with 5% OCV):
+The sign-off figures of run 5 (SS is 0.63 V and 100 C, FF 0.77 V and 0 C, with 5% OCV):
 
 ================================  ==========================  =============
 figure                            measured                    limit
 ================================  ==========================  =============
-setup slack, func, SS / TT / FF   +36.6 / +170.6 / +201.1 ps  0
-hold slack, func, SS / TT / FF    +29.7 / +17.9 / +8.0 ps     0
-setup slack, shift, SS            +4.23 ns                    0
-hold slack, shift, SS / TT / FF   +24.9 / +17.9 / +8.0 ps     0
-clock skew / latency (sign-off)   27.0 / 260 ps               -
-port register skew (sign-off)     11.8 ps                     30 ps
-clock slew at the clock pins, TT  38.1 ps                     60 ps
-static IR drop                    2.75% (19.2 mV)             3%
+setup slack, func, SS / TT / FF   +46.9 / +176.3 / +205.0 ps  0
+hold slack, func, SS / TT / FF    +31.4 / +13.9 / +4.3 ps     0
+setup slack, shift, SS            +4.25 ns                    0
+hold slack, shift, SS / TT / FF   +17.4 / +13.3 / +2.8 ps     0
+clock skew / latency (sign-off)   37.2 / 268 ps               -
+port register skew (sign-off)     13.7 ps                     30 ps
+clock slew at the clock pins, TT  36.4 ps                     60 ps
+static IR drop                    2.72% (19.1 mV)             3%
 router and DRC violations         0 and 0                     0
 LVS                               pass                        -
-power at the workload, TT         145.8 mW (124.7 in macros)  -
-cells in the final layout         62,955 (59.6%)              -
+power at the workload, TT         145.9 mW (124.7 in macros)  -
+cells in the final layout         62,975 (59.6%)              -
 merged events per 1,000 cycles    1,000                       1,000 or more
 ================================  ==========================  =============
 
@@ -92,22 +98,22 @@ The project's own checks (``make own-checks``) on the same layout, at SS unless 
 ====================================  ===========================  ========
 check                                 measured                     limit
 ====================================  ===========================  ========
-uclk insertion delay, mean / latest   238 / 251 ps                 350 ps
-uclk skew over register clock pins    27.7 ps                      80 ps
-evclk insertion delay, mean / latest  197 / 202 ps                 350 ps
-evclk skew over register clock pins   11.9 ps                      80 ps
-interrupt register skew, SS / FF      0.7 / 0.8 ps                 30 ps
-time-base skew to the first stage     uclk 65.3, evclk 48.3 ps     100 ps
-SLVT share                            2.9% of cells                32%
-hold buffers                          8,645 cells, 576 um2, 6.08%  10%
+uclk insertion delay, mean / latest   244 / 264 ps                 350 ps
+uclk skew over register clock pins    32.4 ps                      80 ps
+evclk insertion delay, mean / latest  198 / 213 ps                 350 ps
+evclk skew over register clock pins   21.2 ps                      80 ps
+interrupt register skew, SS / FF      0.8 / 0.9 ps                 30 ps
+time-base skew to the first stage     uclk 38.9, evclk 42.8 ps     100 ps
+SLVT share                            4.1% of cells                32%
+hold buffers                          8,639 cells, 574 um2, 6.06%  10%
 root-to-interrupt latency             7 uclk cycles                9
 scan shift through 16 chains          every chain delivers         -
 four-state run after reset            no unknown control output    -
 utilization at the floorplan          54.0%                        54% +- 2
 ====================================  ===========================  ========
 
-The hold buffers split as scan 3.83%, evclk 1.60%, uclk 0.61% and rclk 0.04% of
-standard-cell area, with 1.25% of it on the inputs of the 19 macros. Scan takes more than
+The hold buffers split as scan 3.99%, evclk 1.57%, uclk 0.48% and rclk 0.02% of
+standard-cell area, with 1.23% of it on the inputs of the 19 macros. Scan takes more than
 the 3% that the plan gave it, within the 10% limit. Figures on paths through the register
 files rest on their typical-only views and are estimates, as are the macro power and the
 IR drop that follows from it.

@@ -6,14 +6,15 @@ Each row is one run of the flow that decided something. Slack figures are at SS 
 100 C) with the 5% derate and setup uncertainty in, from ideal clocks and placement
 parasitics until the clock tree exists. The record of each run is beside this table.
 
-===  ==============  ==========================  ===========  ============  ===  =================  ========  ===  ============  =====================
-run  commit          stage reached               WNS uclk SS  WNS evclk SS  TNS  hold               overflow  DRC  area (um2)    record
-===  ==============  ==========================  ===========  ============  ===  =================  ========  ===  ============  =====================
-1    f518ccb         placement, N_MATCH 4        +48.1 ps     +168.3 ps     0    not run            not run   n/a  13,949 (57%)  001_trial_netlist.rst
-2    d768ebd         placement, N_MATCH 3        +81.3 ps     +183.8 ps     0    not run            not run   n/a  12,901 (56%)  001_trial_netlist.rst
-3    before 35ee227  sign-off, FAIL in 7 checks  met          met           0    -87.6 ps shift SS  0         0    14,070 (60%)  002_first_signoff.rst
-4    35ee227         sign-off, SIGNOFF PASS      +36.6 ps     met           0    +8.0 ps FF         0         0    14,070 (60%)  002_first_signoff.rst
-===  ==============  ==========================  ===========  ============  ===  =================  ========  ===  ============  =====================
+===  ======================  ==========================  ===========  ============  ===  =================  ========  ===  ============  =====================
+run  commit                  stage reached               WNS uclk SS  WNS evclk SS  TNS  hold               overflow  DRC  area (um2)    record
+===  ======================  ==========================  ===========  ============  ===  =================  ========  ===  ============  =====================
+1    f518ccb                 placement, N_MATCH 4        +48.1 ps     +168.3 ps     0    not run            not run   n/a  13,949 (57%)  001_trial_netlist.rst
+2    d768ebd                 placement, N_MATCH 3        +81.3 ps     +183.8 ps     0    not run            not run   n/a  12,901 (56%)  001_trial_netlist.rst
+3    before 35ee227          sign-off, FAIL in 7 checks  met          met           0    -87.6 ps shift SS  0         0    not kept       002_first_signoff.rst
+4    35ee227 + node variant  sign-off, SIGNOFF PASS      +36.6 ps     met           0    +8.0 ps FF         0         0    14,070 (60%)  002_first_signoff.rst
+5    041fb35                 sign-off, SIGNOFF PASS      +46.9 ps     met           0    +2.8 ps FF shift   0         0    14,063 (60%)  002_first_signoff.rst
+===  ======================  ==========================  ===========  ============  ===  =================  ========  ===  ============  =====================
 
 From run 3 on, WNS and hold are sign-off's figures on the extracted layout with propagated
 clocks, and WNS is the worst of all clocks in functional mode. Overflow is global-route

@@ -18,43 +18,43 @@ counter stores east of the root. The routed block is in `runs/routed.png`.
 
 ## Status
 
-The layout of commit `35ee227` gave **SIGNOFF PASS** in a whole sign-off run (run 4 in
-`runs/runs.rst`), after a clean `make signoff` rebuild in which every own check passed.
+A clean `make signoff` at commit `041fb35` gave **SIGNOFF PASS** in the whole sign-off run
+(run 5 in `runs/runs.rst`), and every own check passed after it.
 The RTL is frozen as of commit `5d52792`, with the outline below. Hand-off to chip
 integration and the acceptance of the abstract are still ahead.
 
 | outline | value |
 |---|---|
-| die | 194.508 x 129.600 um (3:2, wide sides north and south) |
-| core | 190.188 x 125.280 um, 54.0% utilization at the floorplan |
-| cells | 47,905 after synthesis, 53,321 as placed, 62,955 in the final layout |
+| die | 194.238 x 129.600 um (3:2, wide sides north and south) |
+| core | 189.918 x 125.280 um, 54.0% utilization at the floorplan |
+| cells | 48,022 after synthesis, 53,319 as placed, 62,975 in the final layout |
 | macros | 16 `fakeregfile_64x64`, 3 `fakeregfile_128x64` |
 
 ## Targets
 
-All figures are from run 4 (commit `35ee227`). Figures on paths through the register
+All figures are from run 5 (commit `041fb35`). Figures on paths through the register
 files, the macro power and the IR drop rest on the macros' typical-only views and are
 estimates.
 
 | target | limit | measured | measured by |
 |---|---|---|---|
-| setup, func, SS / FF | 0 ps | +36.6 / +201.1 ps | sign-off |
-| hold, func, SS / FF | 0 ps | +29.7 / +8.0 ps | sign-off |
-| setup, shift, SS | 0 ps | +4.23 ns | sign-off |
-| hold, shift, SS / FF | 0 ps | +24.9 / +8.0 ps | sign-off |
-| hold buffers | < 10% of standard-cell area | 6.08% (576 um2) | own check |
-| uclk insertion delay / skew | 350 / 80 ps | 251 ps latest, 238 mean / 27.7 ps | own check |
-| evclk insertion delay / skew | 350 / 80 ps | 202 ps latest, 197 mean / 11.9 ps | own check |
-| skew across the 16 interrupt registers | 30 ps | 0.7 ps | own check |
-| time-base bit-to-bit skew to the first stage | 100 ps | uclk 65.3, evclk 48.3 ps | own check |
-| SLVT share | 32% of cells | 2.9% | own check |
+| setup, func, SS / FF | 0 ps | +46.9 / +205.0 ps | sign-off |
+| hold, func, SS / FF | 0 ps | +31.4 / +4.3 ps | sign-off |
+| setup, shift, SS | 0 ps | +4.25 ns | sign-off |
+| hold, shift, SS / FF | 0 ps | +17.4 / +2.8 ps | sign-off |
+| hold buffers | < 10% of standard-cell area | 6.06% (574 um2) | own check |
+| uclk insertion delay / skew | 350 / 80 ps | 264 ps latest, 244 mean / 32.4 ps | own check |
+| evclk insertion delay / skew | 350 / 80 ps | 213 ps latest, 198 mean / 21.2 ps | own check |
+| skew across the 16 interrupt registers | 30 ps | 0.8 ps | own check |
+| time-base bit-to-bit skew to the first stage | 100 ps | uclk 38.9, evclk 42.8 ps | own check |
+| SLVT share | 32% of cells | 4.1% | own check |
 | tree output to interrupt pin | 9 uclk cycles | 7 | own check |
 | merged events per 1,000 uclk cycles | at least 1,000 | 1,000 | bench, workload run |
-| static IR drop per rail | 3% | 2.75% (19.2 mV) | sign-off |
-| port register skew | 30 ps | 11.8 ps | sign-off |
+| static IR drop per rail | 3% | 2.72% (19.1 mV) | sign-off |
+| port register skew | 30 ps | 13.7 ps | sign-off |
 | DRC, LVS, router markers | none | 0, pass, 0 | sign-off |
 | utilization at the floorplan | 54% | 54.0% | own check |
-| cells as placed | about 50,000 | 53,321 | flow report |
+| cells as placed | about 50,000 | 53,319 | flow report |
 
 ## Using the repository
 
@@ -101,7 +101,7 @@ equivalence tools named in `tools/README.rst`, which also says which tool runs e
   evclk reset, the rclk side's wait for the acknowledge to fall after an rclk reset, or zero
   floors for a few cycles after a uclk reset, because a core that keeps the credit rule and
   a master that keeps the handshake never reach them.
-- Scan takes 3.83% of standard-cell area in hold buffers, over the 3% that the plan set
+- Scan takes 3.99% of standard-cell area in hold buffers, over the 3% that the plan set
   aside for it, within the 10% limit.
 - The clock trunks use a 5x-width rule on M5 and M7 and double spacing on M6, since those
   layers allow no double-width wire.
