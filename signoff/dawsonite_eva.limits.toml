@@ -71,3 +71,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_merged_per_kcycle"
 min = 1000
+
+# Outline frozen at the RTL freeze: 201.258 x 133.920 um, 3:2 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 26953
