@@ -10,7 +10,7 @@ RTL = $(sort $(wildcard rtl/*.v))
 SDC_FILES = constraints/func.sdc constraints/flow.sdc constraints/shift.sdc constraints/flow_shift.sdc
 FLOW_SDC = constraints/flow.sdc
 KIT_SCRIPTS = flow/kit.tcl
-FLOW_PROCS = flow/clock_report.tcl flow/modes.tcl flow/scan_stitch.tcl
+FLOW_PROCS = flow/clock_report.tcl flow/modes.tcl flow/scan_stitch.tcl flow/spares.tcl
 
 export FLOW_HOME
 export RESULTS = $(BUILD)
@@ -75,7 +75,7 @@ floorplan: synth
 		$(call LAYOUT,flow/pdn.tcl,$(LOGS)/2_4_pdn.log))
 
 place: floorplan
-	$(call stage,place,$(BUILD)/2_floorplan.odb $(KIT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/ties.tcl $(SDC_FILES),\
+	$(call stage,place,$(BUILD)/2_floorplan.odb $(KIT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/spares.tcl $(SDC_FILES),\
 		$(BUILD)/3_place.odb $(BUILD)/3_place.def,\
 		$(call LAYOUT,flow/place.tcl,$(LOGS)/3_place.log))
 	@cat $(REPORTS)/3_place_clocks.rpt
@@ -120,25 +120,27 @@ gds: finish
 			> $(LOGS)/6_2_gds.log 2>&1)
 	@tail -1 $(LOGS)/6_2_gds.log
 
-# Hand-off views: the abstract and the netlist, a timing model for each mode and corner, each
-# written in a session of its own, the parasitics and the constraints.
+# Hand-off views: the abstract and the netlist, the spare-cell list, a timing model for each mode
+# and corner, each written in a session of its own, the parasitics and the constraints.
 VIEWS = $(BUILD)/views
 MODES = func shift
 CORNERS = slow fast
 views: gds
 	$(call stage,views,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(KIT_SCRIPTS) flow/abstract.tcl flow/views.tcl \
-		$(FLOW_PROCS) $(foreach mode,$(MODES),constraints/handoff_$(mode).sdc),\
-		$(VIEWS)/dawsonite_eva.lef $(foreach mode,$(MODES),$(VIEWS)/dawsonite_eva_$(mode).sdc \
+		flow/spare_list.tcl $(FLOW_PROCS) $(foreach mode,$(MODES),constraints/handoff_$(mode).sdc),\
+		$(VIEWS)/dawsonite_eva.lef $(VIEWS)/dawsonite_eva_spares.tsv $(foreach mode,$(MODES),$(VIEWS)/dawsonite_eva_$(mode).sdc \
 			$(foreach corner,$(CORNERS),$(VIEWS)/dawsonite_eva_$(mode)_$(corner).lib)),\
 		$(call LAYOUT,flow/abstract.tcl,$(LOGS)/6_3_abstract.log) && \
+		$(call LAYOUT,flow/spare_list.tcl,$(LOGS)/6_3_spare_list.log) && \
 		$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
 			MODE=$(mode) CORNER=$(corner) $(call LAYOUT,flow/views.tcl,$(LOGS)/6_3_views_$(mode)_$(corner).log) && )) \
 		$(foreach corner,$(CORNERS),cp $(BUILD)/6_final.spef $(VIEWS)/dawsonite_eva_$(corner).spef && ) \
 		cp $(BUILD)/6_final.gds $(VIEWS)/dawsonite_eva.gds)
 	@ls $(VIEWS)
 
-# The views that are committed: the abstract, the timing models and the hand-off constraints.
-HANDOFF_VIEWS = dawsonite_eva.lef $(foreach mode,$(MODES),dawsonite_eva_$(mode).sdc \
+# The views that are committed: the abstract, the spare-cell list, the timing models and the
+# hand-off constraints.
+HANDOFF_VIEWS = dawsonite_eva.lef dawsonite_eva_spares.tsv $(foreach mode,$(MODES),dawsonite_eva_$(mode).sdc \
 	$(foreach corner,$(CORNERS),dawsonite_eva_$(mode)_$(corner).lib))
 handoff: views
 	mkdir -p views && cp $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) views/
@@ -186,7 +188,8 @@ check-floorplan: place
 		--floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_place.def \
 		--place-script flow/place.tcl --report $(REPORTS)/check_floorplan.rpt
 
-# The floorplan check must fail on a place script that routes signals on M8.
+# The floorplan check must fail on a place script that routes signals on M8, and on a spare
+# gate whose output drives a net.
 check-floorplan-selftest: place
 	@if python3 flow/check_floorplan.py --limits signoff/$(DESIGN).limits.toml \
 		--floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_place.def \
@@ -194,7 +197,14 @@ check-floorplan-selftest: place
 		echo "check-floorplan passed a place script with signals on M8"; exit 1; \
 	fi
 	@grep -q "^FAIL signal routing layers M2-M8" $(REPORTS)/check_floorplan_selftest.rpt
-	@echo "check-floorplan: fails on a bad input, as it must"
+	@sed -f tests/cases/spares/spare_output_loaded.sed $(BUILD)/3_place.def > $(REPORTS)/check_floorplan_spare_output.def
+	@if python3 flow/check_floorplan.py --limits signoff/$(DESIGN).limits.toml \
+		--floorplan $(BUILD)/2_floorplan.def --placed $(REPORTS)/check_floorplan_spare_output.def \
+		--place-script flow/place.tcl >> $(REPORTS)/check_floorplan_selftest.rpt; then \
+		echo "check-floorplan passed a spare gate whose output drives a net"; exit 1; \
+	fi
+	@grep -q "^FAIL every spare output open (1 loaded" $(REPORTS)/check_floorplan_selftest.rpt
+	@echo "check-floorplan: fails on bad inputs, as it must"
 
 # The placed netlist against the RTL, scan held off.
 equivalence: place

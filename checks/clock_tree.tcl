@@ -5,7 +5,9 @@ set skew_limit 80.0
 set judged {uclk evclk}
 
 # SINKS BY TREE
+# Spare flops count as sinks of the tree that clocks them.
 set registers [dict create]
+set spares [dict create]
 set macros [dict create]
 set untraced 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -14,6 +16,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set tree [tree_of $iterm]
     if {$tree eq ""} { incr untraced; continue }
     dict lappend registers $tree [clock_arrival $pin]
+    if {[spare [$iterm getInst]]} { dict incr spares $tree }
 }
 foreach pin [macro_clock_pins] {
     set tree [tree_of_pin $pin]
@@ -28,7 +31,7 @@ foreach tree $judged {
 # REPORT
 # Skew is the spread of late arrivals over register clock pins, so the derate does not count
 # twice. Macro clock pins stand beside it, as their offset from the registers' mean.
-puts "mode\tcorner\ttree\tsinks\tmin_ps\tmean_ps\tmax_ps\tskew_ps\tmacro_pins\tmacro_offset_ps"
+puts "mode\tcorner\ttree\tsinks\tspare_sinks\tmin_ps\tmean_ps\tmax_ps\tskew_ps\tmacro_pins\tmacro_offset_ps"
 set misses 0
 foreach tree [lsort [dict keys $registers]] {
     set arrivals [dict get $registers $tree]
@@ -42,8 +45,9 @@ foreach tree [lsort [dict keys $registers]] {
         set macro_text [format "%d\t%+.1f..%+.1f" [llength $pins] \
             [expr {[tcl::mathfunc::min {*}$pins] - $mean}] [expr {[tcl::mathfunc::max {*}$pins] - $mean}]]
     }
-    puts [format "%s\t%s\t%s\t%d\t%.1f\t%.1f\t%.1f\t%.1f\t%s" $mode $corner $tree [llength $arrivals] \
-        $low $mean $high $skew $macro_text]
+    set spare_sinks [expr {[dict exists $spares $tree] ? [dict get $spares $tree] : 0}]
+    puts [format "%s\t%s\t%s\t%d\t%d\t%.1f\t%.1f\t%.1f\t%.1f\t%s" $mode $corner $tree [llength $arrivals] \
+        $spare_sinks $low $mean $high $skew $macro_text]
 
     if {$tree ni $judged} continue
     if {$skew > $skew_limit} {

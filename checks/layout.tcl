@@ -15,8 +15,12 @@ proc physical_only {master} {
           || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}
 }
 
+# Spare cells carry the island prefix and serve no path.
+proc spare {inst} { string match spare_* [$inst getName] }
+
 # Hold repair inserts delay cells and buffers named holdN.
 proc hold_buffer {inst} {
+    if {[spare $inst]} { return 0 }
     expr {[regexp {^hold[0-9]+$} [$inst getName]] || [string match HB* [[$inst getMaster] getName]]}
 }
 

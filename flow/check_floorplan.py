@@ -305,7 +305,7 @@ def check_chains(check, path):
             else:
                 loads.setdefault(net_name, []).append((inst, pin))
 
-    flops = {name for name, master in masters.items() if master.startswith("SDFH")}
+    flops = {name for name, master in masters.items() if master.startswith("SDFH") and not name.startswith("spare_")}
     seen = set()
     lengths = []
     faults = []
@@ -361,7 +361,51 @@ def check_chains(check, path):
     check(not faults, "chains run from scan_in to scan_out, with a lockup latch at each change of clock tree"
                       + (": " + "; ".join(faults[:4]) if faults else ""))
     check(len(seen) == len(flops), f"every scan flop on a chain ({len(seen)} of {len(flops)})")
+    on_chains = sorted(name for name in seen if name.startswith("spare_"))
+    check(not on_chains, f"no spare flop on a chain ({len(on_chains)} found{': ' + on_chains[0] if on_chains else ''})")
     check(max(lengths) - min(lengths) <= 1, f"16 chains balanced within one flop ({min(lengths)} to {max(lengths)})")
+
+
+def check_spares(check, path, units, die):
+    """Spare islands: inputs tied, outputs open, flops on functional clock roots, away from the port strips."""
+    parts = components(path)
+    spares = {name: part for name, part in parts.items() if name.startswith("spare_")}
+    named = [re.match(r"(spare_c\d+r\d+)_", name) for name in spares]
+    islands = {match.group(1) for match in named if match}
+    check(spares and all(named), f"spare cells stand in islands named spare_cCOLrROW_* ({len(spares)} cells in {len(islands)} islands)")
+
+    masters = {name: master for name, (master, _) in parts.items()}
+    all_nets = nets(path)
+    net_at, drivers = {}, {}
+    output_pins = {"QN", "Q", "Y", "GCLK", "H", "L", "CON", "SN"}
+    for net_name, connections in all_nets.items():
+        for inst, pin in connections:
+            net_at[(inst, pin)] = net_name
+            if inst == "PIN" or pin in output_pins:
+                drivers[net_name] = (inst, pin)
+    untied, loaded, domains = [], [], {}
+    for net_name, connections in all_nets.items():
+        for inst, pin in connections:
+            if inst not in spares or masters[inst].startswith("TIE"):
+                continue
+            if pin in output_pins:
+                if len(connections) > 1:
+                    loaded.append(f"{inst}/{pin}")
+            elif pin == "CLK":
+                domains.setdefault(clock_root(net_name, drivers, masters, net_at), []).append(inst)
+            else:
+                driver = drivers.get(net_name)
+                if driver is None or driver[0] not in spares or not masters[driver[0]].startswith("TIE"):
+                    untied.append(f"{inst}/{pin}")
+    check(not untied, f"every spare input tied by an island tie cell ({len(untied)} not{': ' + untied[0] if untied else ''})")
+    check(not loaded, f"every spare output open ({len(loaded)} loaded{': ' + loaded[0] if loaded else ''})")
+    check(set(domains) == {"uclk", "evclk", "rclk"},
+          f"spare flops on the uclk, evclk and rclk roots ({', '.join(f'{k} {len(v)}' for k, v in sorted(domains.items(), key=str))})")
+
+    die_height = die[3] / units
+    in_strips = [name for name, (_, place) in spares.items()
+                 if place is None or place[1] / units < 12.0 or place[1] / units > die_height - 12.0]
+    check(not in_strips, f"no spare cell within 12 um of the north or south edge ({len(in_strips)} found)")
 
 
 def main():
@@ -400,6 +444,7 @@ def main():
     sides = check_pins(check, arguments.placed, units, queues, die)
     check_layers(check, arguments.placed, sides, arguments.place_script, limits)
     check_chains(check, arguments.placed)
+    check_spares(check, arguments.placed, units, die)
 
     text = "\n".join(check.lines) + f"\n{len(check.lines) - check.failures} passed, {check.failures} failed\n"
     print(text, end="")

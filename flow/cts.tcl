@@ -3,6 +3,7 @@ source flow/kit.tcl
 source flow/clock_report.tcl
 source flow/modes.tcl
 source flow/scan_stitch.tcl
+source flow/spares.tcl
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
 read_db $results/3_place.odb
@@ -120,6 +121,10 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [llength $macro_pins] macro clock pins taken off the roots"
 
+# The spare flops are released while the tree is built, since the tree builder stops at a
+# dont_touch register, and held again after it.
+spare_flops_dont_touch 0
+
 # TREE
 # SLVT buffers throughout, a strong root, and leaf clusters small enough for the clock pin
 # slew limit at the slow corner.
@@ -132,6 +137,7 @@ clock_tree_synthesis \
     -max_skew 50 \
     -apply_ndr none
 report_cts -out_file $reports/4_cts_tree.rpt
+spare_flops_dont_touch 1
 
 # BRANCHES OF OUR OWN
 # Buffers of a clock's tree that drive registers and have no clock gate ahead of them.

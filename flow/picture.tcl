@@ -139,9 +139,26 @@ if {$show eq "units"} {
         gui::highlight_inst $name $group
     }
 
+    # SPARE ISLANDS
+    # Eight highlight colours are taken, and an island's cells are too small to see at this
+    # size, so each island is marked by a white square at the centre of its cells.
+    set islands [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^(spare_c[0-9]+r[0-9]+)_} [$inst getName] -> island]} continue
+        set box [$inst getBBox]
+        dict lappend islands $island [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    dict for {island points} $islands {
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points] / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] / $dbu}]
+        add_label -position [list $x $y] -anchor "center" -size 8 -color #ffffff "\u25a0"
+    }
+    puts "Picture: [dict size $islands] spare islands"
+
     legend [list $colour(0) "even cores" $colour(5) "odd cores" $colour(1) "merge tree" \
         [list $colour(2) $colour(3) $colour(6)] "matchers" $colour(4) "trigger" \
-        $colour(7) "register port, time base" #808080 "other"]
+        $colour(7) "register port, time base" #ffffff "spare islands" #808080 "other"]
     gui::set_display_controls "Layers/*" visible false
     gui::set_display_controls "Nets/*" visible false
     save_picture $::env(PICTURE)

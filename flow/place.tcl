@@ -1,6 +1,7 @@
 source flow/kit.tcl
 source flow/scan_stitch.tcl
 source flow/ties.tcl
+source flow/spares.tcl
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
 read_db $results/2_floorplan.odb
@@ -45,6 +46,10 @@ foreach port [get_ports {scan_in* scan_out*}] {
 global_placement -timing_driven -incremental -density $density
 share_ties
 
+# SPARE CELLS
+# Islands go where the placed logic is, at the pitch and share that the specification derives.
+insert_spare_islands 18.0 0.15 $reports/3_spare_islands.tsv
+
 # REPAIR AT THE SLOW CORNER
 estimate_parasitics -placement
 repair_design
@@ -52,6 +57,7 @@ repair_timing -setup
 detailed_placement
 improve_placement
 check_placement
+fix_spares
 
 # CHECKS
 # Every endpoint is constrained, and every cell reaches both supplies.

@@ -97,7 +97,8 @@ proc scan_flops {clock} {
     set flops {}
     foreach cell [all_registers -clock $clock -edge_triggered -cells] {
         set inst [$block findInst [get_full_name $cell]]
-        if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+        if {$inst eq "NULL" || [string match spare_* [$inst getName]]} continue
+        if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
     }
     return $flops
 }
@@ -216,7 +217,11 @@ proc end_chain {chain net buffered} {
 proc connect_chains {order domain_of chain_count report {buffered 0}} {
     set block [ord::get_db_block]
     set flop_count [llength $order]
-    set scan_count [llength [lsearch -all -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^SDFH}]]
+    # Spare flops stay off the chains.
+    set scan_count 0
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_count }
+    }
     if {$flop_count != $scan_count} { error "Scan: $scan_count scan flops but $flop_count on functional clocks" }
 
     set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]

@@ -102,8 +102,8 @@ names = ["scan_lockup_*"]
 reason = "lockup latches (DLLx1) where a scan chain passes from one clock tree to another"
 
 # HAND-OFF VIEWS
-# The committed abstract, timing models and hand-off constraints, copied by make handoff from
-# the views of the signed-off layout, must equal the ones that make views builds.
+# The committed abstract, spare-cell list, timing models and hand-off constraints, copied by
+# make handoff from the views of the signed-off layout, must equal the ones that make views builds.
 [[rebuilt]]
 committed = "views/*.lef"
 built = "$build/views/*.lef"
@@ -115,3 +115,7 @@ built = "$build/views/*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built = "$build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.tsv"
+built = "$build/views/*.tsv"
