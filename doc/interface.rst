@@ -104,6 +104,17 @@ The port is a four-phase handshake on rclk:
 Conflicts:
 
 - A request while uclk is in reset waits and executes after the reset.
+- A uclk reset that arrives after ``reg_ack`` has risen, while ``reg_req`` is
+  still high, drops ``reg_ack`` within 4 rclk cycles of ``uclk_rst_n``
+  falling. The request executes again after the reset, and ``reg_ack`` rises a
+  second time. A master that sees ``reg_ack`` fall while it still holds
+  ``reg_req`` must keep holding the request until ``reg_ack`` rises again.
+- A read executed again in this way returns the state after the reset, so
+  HORIZON, MERGED_COUNT, CYCLE_COUNT, TRIG_STATUS, the matcher registers, the
+  counters and DROP_COUNT can differ from the first result. A write executes
+  twice, with the same result as one write made after the reset. For example,
+  a SNAPSHOT write captures the counts since the reset, and a CONTROL write
+  meets the clear sweep that follows the reset.
 - An rclk reset during a request withdraws it. The request may or may not
   have executed, and a write executes whole or not at all. After the reset
   the block starts no request until the uclk side has dropped its

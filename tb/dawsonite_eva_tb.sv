@@ -2399,6 +2399,173 @@ package eva_bench_pkg;
       check_read(ADDR_HORIZON, 32, '1, "after the uclk reset");
     endtask
 
+    // One access whose reg_req stays high through a uclk reset that falls delay ns after reg_ack
+    // is seen high. reg_ack must fall, then rise again once the reset is over, and first and
+    // second are reg_rdata at the two acknowledges.
+    real held_fall_time;
+    real held_rise_time;
+
+    task reg_access_across_reset(input bit write, input bit [15:0] address, input bit [31:0] data, input real delay,
+                                 input string what, output bit [31:0] first, output bit [31:0] second);
+      /* verilator no_inline_task */
+      int waited;
+      bit fell;
+      bit reset_done;
+      first = 0;
+      second = 0;
+      held_fall_time = 0.0;
+      held_rise_time = 0.0;
+      port_acquire();
+      wait_rclk(1);
+      wait_ack_low();
+      pins.reg_write = write;
+      pins.reg_addr = address;
+      pins.reg_wdata = data;
+      pins.reg_req = 1;
+      accesses++;
+      waited = 0;
+      do begin
+        wait_rclk(1);
+        waited++;
+      end while (pins.reg_ack !== 1'b1 && waited < REG_TIMEOUT);
+      if (pins.reg_ack !== 1'b1) fail($sformatf("%s: no acknowledge before the uclk reset", what));
+      first = pins.reg_rdata;
+
+      // reset with the request held
+      fell = 0;
+      reset_done = 0;
+      fork
+        begin
+          #(delay);
+          uclk_reset_assert();
+          #(uclk_reset_length());
+          uclk_reset_release();
+          reset_done = 1;
+        end
+        begin
+          #(delay);
+          for (int cycle = 0; !reset_done || (!fell && cycle < 6); cycle++) begin
+            wait_rclk(1);
+            if (pins.reg_ack === 1'b1 && !fell && pins.reg_rdata !== first) begin
+              fail($sformatf("%s: reg_rdata changed from 0x%08h to 0x%08h while reg_ack was high", what, first,
+                             pins.reg_rdata));
+            end
+            if (pins.reg_ack === 1'b0 && !fell) begin
+              fell = 1;
+              held_fall_time = $realtime;
+            end
+            if (pins.reg_ack === 1'b1 && fell && !reset_done) begin
+              fail($sformatf("%s: reg_ack rose again while uclk_rst_n was low", what));
+            end
+          end
+        end
+      join
+      if (!fell) begin
+        fail($sformatf("%s: reg_ack stayed high through the uclk reset", what));
+      end else if (held_fall_time - u_fall_time > 4.0 * RCLK_PERIOD + RCLK_DELAY) begin
+        fail($sformatf("%s: reg_ack fell %0.2f ns after uclk_rst_n", what, held_fall_time - u_fall_time));
+      end
+
+      // second acknowledge, from the request executed again
+      waited = 0;
+      while (fell && pins.reg_ack !== 1'b1 && waited < REG_TIMEOUT) begin
+        wait_rclk(1);
+        waited++;
+      end
+      if (fell && pins.reg_ack !== 1'b1) fail($sformatf("%s: reg_ack did not rise again after the uclk reset", what));
+      held_rise_time = $realtime;
+      second = pins.reg_rdata;
+
+      // release
+      pins.reg_req = 0;
+      pins.reg_wdata = random();
+      waited = 0;
+      do begin
+        wait_rclk(1);
+        waited++;
+        if (pins.reg_ack === 1'b1 && pins.reg_rdata !== second) begin
+          fail($sformatf("%s: reg_rdata changed from 0x%08h to 0x%08h while reg_ack was high", what, second,
+                         pins.reg_rdata));
+        end
+      end while (pins.reg_ack !== 1'b0 && waited < REG_TIMEOUT);
+      if (pins.reg_ack !== 1'b0) fail($sformatf("%s: reg_ack stuck high after reg_req fell", what));
+      port_release();
+
+      // the uclk side is at reset, with the sweeps running
+      horizon = 32;
+      for (int m = 0; m < n_match; m++) matcher[m].reset();
+      for (int m = 0; m < MAX_MATCH; m++) programmed[m] = 0;
+      expected_merged = 0;
+    endtask
+
+    // Accesses held across a uclk reset that falls 0.7 to 16.3 ns after reg_ack rose. Each is
+    // executed again after the reset, so a write leaves its value and a read returns data from
+    // after the reset. The next plain access must then work.
+    task held_request_sequence();
+      /* verilator no_inline_task */
+      drain();
+      stop_traffic_settings();
+      for (int offset = 0; offset < 10; offset++) begin
+        bit [31:0] first;
+        bit [31:0] second;
+        bit [31:0] value;
+        bit [31:0] merged;
+        bit [31:0] cycles;
+        bit [15:0] address;
+        string     what;
+        real       delay;
+        int        m;
+        int        bound;
+        m = offset % n_match;
+        delay = 0.2 + 1.73 * offset;
+        case (offset % 5)
+          0: begin
+            address = matcher_address(m, REG_WINDOW);
+            value = 32'hC35A_0000 | 32'(offset);
+            what = $sformatf("held request %0d, write of 0x%04h", offset, address);
+            reg_access_across_reset(1, address, value, delay, what, first, second);
+            void'(matcher[m].write(REG_WINDOW, value));
+            check_read(address, value, '1, what);
+          end
+          1: begin
+            write_horizon(16'h0040 + 16'(offset));
+            what = $sformatf("held request %0d, read of 0x%04h", offset, ADDR_HORIZON);
+            reg_access_across_reset(0, ADDR_HORIZON, random(), delay, what, first, second);
+            if (first !== 32'h0000_0040 + 32'(offset)) fail($sformatf("%s: 0x%08h before the uclk reset", what, first));
+            if (second !== 32'd32) fail($sformatf("%s: 0x%08h after the uclk reset, expected 0x%08h", what, second, 32));
+            check_read(ADDR_ID, id_value(n_match), '1, what);
+          end
+          2: begin
+            value = {16'(random()), 16'h0050 + 16'(offset)};
+            what = $sformatf("held request %0d, write of 0x%04h", offset, ADDR_HORIZON);
+            reg_access_across_reset(1, ADDR_HORIZON, value, delay, what, first, second);
+            horizon = value[15:0];
+            check_read(ADDR_HORIZON, {16'd0, horizon}, '1, what);
+          end
+          3: begin
+            snapshot(merged, cycles);
+            what = $sformatf("held request %0d, read of 0x%04h", offset, ADDR_CYCLE_COUNT);
+            reg_access_across_reset(0, ADDR_CYCLE_COUNT, random(), delay, what, first, second);
+            if (first !== cycles) fail($sformatf("%s: 0x%08h before the uclk reset, expected 0x%08h", what, first, cycles));
+            if (second !== 0) fail($sformatf("%s: 0x%08h after the uclk reset, expected 0", what, second));
+            check_read(ADDR_HORIZON, {16'd0, horizon}, '1, what);
+          end
+          default: begin
+            // the snapshot taken again falls between the end of the reset and the second acknowledge
+            what = $sformatf("held request %0d, write of 0x%04h", offset, ADDR_SNAPSHOT);
+            reg_access_across_reset(1, ADDR_SNAPSHOT, random(), delay, what, first, second);
+            bound = int'((held_rise_time - u_rise_time) / uclk_period) + 1;
+            reg_read32(ADDR_CYCLE_COUNT, value);
+            if (value == 0 || value > 32'(bound)) begin
+              fail($sformatf("%s: CYCLE_COUNT 0x%08h, expected 1 to %0d", what, value, bound));
+            end
+          end
+        endcase
+        note($sformatf("held request %0d: uclk reset %0.2f ns after reg_ack rose, reg_ack low from %0.2f to %0.2f ns into it",
+                       offset, delay + RCLK_DELAY, held_fall_time - u_fall_time, held_rise_time - u_fall_time));
+      end
+    endtask
+
     // Each reset alone in traffic, at its minimum length
     task test_reset_alone();
       /* verilator no_inline_task */
@@ -2411,6 +2578,7 @@ package eva_bench_pkg;
       reset_uclk_sequence();
       reset_rclk_sequence(0.2);
       stopped_rclk_sequence();
+      held_request_sequence();
       late_time_sequence();
       check_trigger_status();
       check_drops();
