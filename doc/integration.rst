@@ -247,9 +247,10 @@ Views
 
 ``make views`` builds the hand-off views from the final layout into
 ``views/`` in the build folder, and ``make signoff`` builds them with every
-sign-off. ``make handoff`` copies the abstract, the hand-off constraints and
-the timing models into ``views/`` in the repository, which is the set that is
-committed. The netlist, the parasitics and the GDS stay in the build folder.
+sign-off. ``make handoff`` copies the abstract, the spare-cell list, the
+hand-off constraints and the timing models into ``views/`` in the
+repository, which is the set that is committed. Sign-off compares each of
+them with the views that it has just built. The netlist, the parasitics and the GDS stay in the build folder.
 
 ====================  ==================================  ===========================================================
 view                  files                               rests on
@@ -264,6 +265,8 @@ hand-off constraints  ``dawsonite_eva_func.sdc`` and      ``constraints/handoff_
                                                           clock pin and without input driving cells
 netlist               ``dawsonite_eva.v``                 the final layout, with scan, lockup latches, hold
                                                           and port buffers
+spare cells           ``dawsonite_eva_spares.tsv``        the final layout: every spare's instance, cell, domain
+                                                          and origin in um
 parasitics            ``dawsonite_eva_slow.spef`` and     one extraction, since the kit has one set of RC
                       ``dawsonite_eva_fast.spef``         rules
 layout                ``dawsonite_eva.gds``               the kit's cell layouts, with empty register-file
@@ -284,6 +287,44 @@ port agreed within 4.0 ps in both modes at SS and FF (setup, hold and
 clock-to-output), against a tolerance of 5 ps, or 1% of the period for late
 figures. No port path starts or ends at a register file, so no port figure
 rests on their typical-only views.
+
+Spare cells
+===========
+
+The block carries islands of spare cells for a late change in the metal
+layers, one island in each tile of about 18 x 18 um whose placed logic
+covers at least 15% of the tile, and none over the macros or in the strips
+along the north and south edges. An island holds NAND2, NOR2, NAND3, NOR3,
+inverters, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, two BUFx2 and one BUFx4f,
+all LVT, and an SDFHx1 for each clock domain around it, with every input
+tied low through the island's own tie cells and every output open. The
+block specification (Spare cells) derives the contents and the pitch.
+
+``dawsonite_eva_spares.tsv`` lists every spare with its cell, its domain
+and its origin. A flop's domain is the tree that clocks it; a gate takes
+the domains of its island's flops. The list is written by ``make views``
+from the final layout, committed by ``make handoff``, and compared by
+sign-off with the one just built, so it cannot fall behind the layout.
+
+A metal-only change uses the spares as follows:
+
+- Take the gates from the island nearest the changed logic, and a flop of
+  the logic's own domain. The flops are already on a leaf of their clock
+  tree, so no tree is edited. A flop clocked by another domain must not be
+  used, since its path would be a new crossing.
+- Disconnect the used inputs from the island's tie net and connect the
+  patch. In the layout database the spares and their tie nets are
+  dont_touch, so the change script clears that on the cells and nets that it
+  edits and sets it again on what stays spare.
+- A patch net within the island's tile adds about 10 to 35 ps at SS,
+  depending on the driving gate. Time the change on the extracted layout in
+  both modes at SS and FF, since the paths nearest the limit have about
+  40 ps of setup slack.
+- A used spare flop is not on a scan chain, so its bit is not tested by
+  scan unless the change also takes its SI and SE from the neighbouring
+  chain flop. A change that leaves it off the chains costs that flop's
+  coverage only.
+- Sign the changed layout off like the original, with the same limits.
 
 Open items
 ==========

@@ -690,3 +690,101 @@ The old mesh had 1.6 um M8 straps at 7.2 um and three 1.6 um M9 straps at
 ``N_MATCH`` = 3 die, and its VSS drop of 3.02% (21.2 mV, at the queue macro
 of core 7 in the north-east corner) failed sign-off. The estimate rows come
 from the early estimate at commit e34eb2d and are not numbered runs.
+
+Spare cells
+===========
+
+The block carries spare cells, so that a late functional change can be made
+in the metal layers alone. They are grouped in islands spread over the logic
+area, each with the gates that a small change most often needs and one scan
+flop for each clock domain around it. Every spare is named
+``spare_c<column>r<row>_<kind>_<index>`` after its island's tile.
+
+Island contents
+---------------
+
+The likely late changes are a qualifying term in the register decode or the
+trigger conditions, a select or enable in a merge node or the ingress, and a
+bit more of a count or a compare in the matchers' update and threshold
+logic. The island holds the gates for those:
+
+===========  =====  ==========================================================
+cell         count  use
+===========  =====  ==========================================================
+NAND2x1      4      decode and enable terms, AND with an inverter
+NOR2x1       4      decode and enable terms, OR with an inverter
+NAND3x1      1      three-input decode term
+NOR3x1       1      three-input decode term
+INVx2        4      polarity, and AND or OR from the NAND and NOR gates
+AOI21x1      1      and-or term
+OAI21x1      1      or-and term
+AOI22x1      2      two-way select, with an inverter a mux
+OAI22x1      2      two-way select
+XOR2x1       1      sum bit of a count, compare bit
+XNOR2x1      1      equality bit of a compare
+BUFx2        2      fan-out, slew restore
+BUFx4f       1      drive of a patch net that crosses a tile
+SDFHx1       1 or 2 one register bit, a flop for each domain around the island
+TIELOx1      2      ties every input low, within the tie's load limit
+===========  =====  ==========================================================
+
+The gates are LVT, the flavour of most of the logic, so that a patch does
+not raise the SLVT share. One island holds 28 or 30 cells and about
+3.1 um2.
+
+Spacing and count
+-----------------
+
+A patch net runs from the changed logic to an island and back, on M2 to
+M7. The islands are one per tile of about 18 um, so that such a net stays
+within its tile, at most about 36 um from any cell to the island and back
+along the rows, and half that from the tile's centre. The wire costs about
+0.17 fF/um (average of the M2 to M7 estimates), so 36 um adds about 6 fF.
+At SS that is about 33 ps behind an x1 gate, whose delay grows by about
+5.1 ps per fF, and about 9 ps behind the island's BUFx4f (1.3 ps per fF),
+with some 4 ps of the wire's own RC on top. A net driven by the BUFx4f
+could run several hundred um within one uclk cycle, so the cycle does not
+limit the pitch. The slack of the patched path does: a patch with the
+buffer costs about 15 ps of wire, which most uclk paths can take. The paths
+within about 40 ps of the limit at SS, the matchers' difference and bucket
+stage and the trigger acknowledge inputs (run records, worst paths), can
+take the wire but hardly a gate in series as well.
+
+The core is cut into 11 x 7 tiles of 17.9 x 18.5 um. A tile gets an island
+when its placed logic covers at least 15% of its free area (the area left
+after the macros), which leaves out the tiles over the macros and the strips
+along the north and south edges, where the queue tiles' logic is 0 to 3%.
+The island starts at the placed cell nearest the centre of the tile's
+logic, and legalization settles its cells around that point.
+
+A flop joins each domain that clocks at least a third of the tile's
+registers. A domain that wins no tile, which is rclk with its 88 registers,
+gets its flop in the island nearest the centre of its registers. The queue
+bands' islands therefore carry evclk flops beside uclk ones, the register
+port's island an rclk flop, and the rest uclk flops.
+
+The figures of the current layout are in the run records (release 1.1):
+60 islands, 1,692 cells and about 190 um2, near 2% of the standard-cell
+area.
+
+Insertion and later stages
+--------------------------
+
+- The islands are inserted by the placement script after global placement,
+  the chain stitching and the sharing of tie cells, at places found from
+  the placed cells, and are legalized with the rest. From then on they are
+  fixed in place.
+- Every spare and every island tie net is dont_touch, so repair, the clock
+  tree, the chain restitching and the ECO stage leave them as they are. The
+  tree builder cannot reach a dont_touch register, so the clock tree stage
+  releases the spare flops while the tree is built and holds them again
+  after it.
+- A spare flop's clock pin is connected to the root net of its domain, after
+  the clock mux and ahead of every clock gate, so the tree builder puts it on
+  a leaf of that tree like any other register. In shift it takes scan_clk
+  through the mux, as every register does.
+- The flops' D, SI and SE pins are tied low, and the flops stay out of the
+  16 chains. Every output is left open.
+- The spares count among the cells in the utilization report, which gives
+  their share, and never as hold cells. The clock checks count the spare
+  flops as sinks of their trees.
