@@ -368,7 +368,7 @@ package eva_bench_pkg;
             end
             valid[c] = 1;
             data[24 * c +: 24] = packet;
-            item.stamp = stamp_history[3'(ev_edge - 3)];
+            item.stamp = stamp_history[ev_edge[2:0] - 3'd3];
             item.core = c;
             item.packet = packet;
             item.serial = serial++;
@@ -392,7 +392,7 @@ package eva_bench_pkg;
       // no later packet can be stamped before stamp_history[edge - 2]
       if (model_live) begin
         eva_event_t merged[$];
-        merge.release_before(stamp_history[3'(ev_edge - 2)], merged);
+        merge.release_before(stamp_history[ev_edge[2:0] - 3'd2], merged);
         foreach (merged[position]) score_event(merged[position]);
       end
     endfunction
@@ -436,7 +436,7 @@ package eva_bench_pkg;
     function bit [15:0] choose_acks();
       bit [15:0] acks;
       bit [15:0] in_flight;
-      in_flight = ack_ring[2'(u_edge - 1)];
+      in_flight = ack_ring[u_edge[1:0] - 2'd1];
       acks = ack_force;
       for (int c = 0; c < CORES; c++) begin
         int outstanding;
@@ -461,7 +461,7 @@ package eva_bench_pkg;
       valid = pins.trig_record_valid;
       record = pins.trig_record;
       lines = pins.trig_irq;
-      acting = ack_ring[2'(u_edge - 2)];    // sampled at the previous edge, acting at this one
+      acting = ack_ring[u_edge[1:0] - 2'd2];    // sampled at the previous edge, acting at this one
       settling = u_edge <= u_reset_fall + 2;
       in_reset = !settling && (u_pin_low || u_edge <= u_reset_rise + 2);
 
@@ -2904,7 +2904,7 @@ package eva_bench_pkg;
       item.core = core;
       item.packet = packet;
       item.serial = serial++;
-      item.stamp = scan_stamps[3'(s_edge - 3)];
+      item.stamp = scan_stamps[s_edge[2:0] - 3'd3];
       pins.ev_data[24 * core +: 24] = packet;
       pins.ev_valid[core] = 1'b1;
       sent_total++;
