@@ -23,9 +23,10 @@ export SHIFT_SDC = constraints/flow_shift.sdc
 all: ci-flow
 
 # Landing checks: the sign-off checks that need only the sources, the flow through placement,
-# equivalence, the floorplan and feed checks, the early sign-off on the placed layout, and the
-# proofs with their self-tests.
-ci: signoff-sources ci-flow signoff-early proofs proofs-selftest bench-selftest
+# equivalence, the floorplan and feed checks, the early sign-off on the placed layout, the
+# proofs and the four-state bench with their self-tests.
+ci: signoff-sources ci-flow signoff-early proofs proofs-selftest bench-selftest bench-four-state \
+	bench-four-state-selftest
 
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8

@@ -1,7 +1,7 @@
 PROOF_WORK ?= build/proofs
 PROOF_CASES = tests/cases/mutants
 
-.PHONY: proofs proofs-selftest bench-selftest
+.PHONY: proofs proofs-selftest bench-selftest bench-four-state bench-four-state-selftest
 
 # Mutant survivors proved equivalent at the ports, and the floor kept live through every reset
 proofs:
@@ -19,4 +19,13 @@ bench-selftest:
 	tb/proofs/bench_fault.sh $(PROOF_CASES)/time_pipeline_reset.patch reset_alone "core 6\|m2 c6" $(PROOF_WORK)
 	tb/proofs/bench_fault.sh $(PROOF_CASES)/acknowledge_sync_reset.patch reset_together "uclk was stopped" $(PROOF_WORK)
 
-proofs proofs-selftest bench-selftest: build-folder
+# The whole bench list in the four-state simulator. Sign-off runs the bench in Verilator, which
+# reads an out-of-range array index as its raw bits and so once hid a fault of the bench itself.
+BENCH_SIMULATE = $(call SIMULATE,dawsonite_eva_tb,)
+bench-four-state:
+	SIMULATE='$(BENCH_SIMULATE)' tb/proofs/four_state.sh - $(PROOF_WORK) PASS
+
+bench-four-state-selftest:
+	SIMULATE='$(BENCH_SIMULATE)' tb/proofs/four_state.sh $(PROOF_CASES)/time_pipeline_reset.patch $(PROOF_WORK) FAIL
+
+proofs proofs-selftest bench-selftest bench-four-state bench-four-state-selftest: build-folder
