@@ -19,6 +19,7 @@ run  commit                  stage reached               WNS uclk SS  WNS evclk 
 8    4f6490a                 sign-off, FAIL in 1 check   +34.1 ps     met           0    +7.3 ps FF         0         0    14,832 (58%)  006_hold_and_release.rst
 9    46cdd12                 sign-off, SIGNOFF PASS      +38.6 ps     met           0    +7.1 ps FF         0         0    14,804 (58%)  006_hold_and_release.rst
 10   beb69cb                 release, SIGNOFF PASS       +38.6 ps     met           0    +7.1 ps FF         0         0    14,804 (58%)  006_hold_and_release.rst
+11   87798d3                 sign-off, SIGNOFF PASS      +38.2 ps     met           0    +9.7 ps FF         0         0    14,932 (59%)  007_spare_cells.rst
 ===  ======================  ==========================  ===========  ============  ===  =================  ========  ===  ============  =====================
 
 From run 3 on, WNS and hold are sign-off's figures on the extracted layout with propagated

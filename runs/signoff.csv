@@ -2,16 +2,16 @@ name,figure,value
 dawsonite_eva,bench_merged_per_kcycle,1000
 dawsonite_eva,bench_workload_window_end_ns,4373
 dawsonite_eva,bench_workload_window_start_ns,2048
-dawsonite_eva,cell_area_um2,9934.86
+dawsonite_eva,cell_area_um2,10063.1
 dawsonite_eva,core_area_um2,25523.2
 dawsonite_eva,die_area_um2,26952.5
 dawsonite_eva,excepted_endpoints,2078
 dawsonite_eva,exceptions,17
-dawsonite_eva,hold_slack_ns,0.00707
+dawsonite_eva,hold_slack_ns,0.009679
 dawsonite_eva,max_delays_ns,0.9375
 dawsonite_eva,period_ns,0.9375
-dawsonite_eva,power_mw,153.316
-dawsonite_eva,setup_slack_ns,0.038599
+dawsonite_eva,power_mw,153.404
+dawsonite_eva,setup_slack_ns,0.038215
 dawsonite_eva,synth_cells,51363
 dawsonite_eva,timed_endpoints,62014
-dawsonite_eva,wire_length_um,548516
+dawsonite_eva,wire_length_um,544022

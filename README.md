@@ -17,7 +17,7 @@ the north pin to the queue tiles, rclk (magenta) and the scan clock (red) from t
 over the M1 to M7 signal wiring; the M8 and M9 supply mesh is left out. The queue macros of
 cores 0 to 7 lie in the north band and those of cores 8 to 15 in the south band, and the
 four counter stores stand east of the centre. `runs/placed.png` shows the placed cells
-coloured by unit.
+coloured by unit, with the spare islands as white squares.
 
 ## Release 1.0
 
@@ -31,19 +31,22 @@ abstract by the cluster owner. Later commits change only documents and run recor
 
 ## Status
 
-A clean `make signoff SIGNOFF_ARGS=--record` at commit `46cdd12` gave **SIGNOFF PASS**
-(run 9 in `runs/runs.rst`, 28 checks passed), and all twelve own checks passed after it.
-The design is at its full size, `N_MATCH` = 4 with the 20 macros of the specification,
-and the RTL and outline are frozen as of commit `a0c83d7` (`runs/004_full_size_freeze.rst`).
-The committed hand-off views in `views/` were built from that layout. Acceptance of the
-abstract by the cluster owner is still ahead.
+A clean `make signoff SIGNOFF_ARGS=--record` at commit `87798d3` gave **SIGNOFF PASS**
+(run 11 in `runs/runs.rst`, 29 checks passed), and all twelve own checks passed after it.
+This is the layout of release 1.0 with 60 islands of spare cells for metal-only changes
+(`runs/007_spare_cells.rst`), on the same outline and RTL. The design is at its full size,
+`N_MATCH` = 4 with the 20 macros of the specification, and the RTL and outline are frozen as
+of commit `a0c83d7` (`runs/004_full_size_freeze.rst`). The committed hand-off views in
+`views/` were built from the layout of run 11. Acceptance of the abstract by the cluster
+owner is still ahead.
 
 | outline | value |
 |---|---|
 | die | 201.258 x 133.920 um (3:2, wide sides north and south) |
 | core | 196.938 x 129.600 um, 54.0% utilization at the floorplan |
-| cells | 51,363 after synthesis, 57,654 as placed without taps, 62,238 in the final layout |
+| cells | 51,363 after synthesis, 63,163 in the final layout (run 11) |
 | macros | 16 `fakeregfile_64x64`, 4 `fakeregfile_128x64` |
+| spare cells | 1,692 in 60 islands, 190.5 um2, 1.89% of the standard-cell area (run 11) |
 
 The specification estimated about 50,000 cells as placed before trial synthesis. The
 measured size at the planned four matchers is about 51,000 cells after synthesis and
@@ -51,29 +54,30 @@ measured size at the planned four matchers is about 51,000 cells after synthesis
 
 ## Targets
 
-All figures are from run 9 (commit `46cdd12`); the release run 10 repeated every one of them. Figures on paths through the register
+All figures are from run 11 (commit `87798d3`). Figures on paths through the register
 files, the macro power and the IR drop rest on the macros' typical-only views and are
 estimates.
 
 | target | limit | measured | measured by |
 |---|---|---|---|
-| setup, func, SS / FF | 0 ps | +38.6 / +172.2 ps | sign-off |
-| hold, func, SS / FF | 0 ps | +33.4 / +7.1 ps | sign-off |
-| setup, shift, SS | 0 ps | +4.30 ns | sign-off |
-| hold, shift, SS / FF | 0 ps | +32.7 / +7.1 ps | sign-off |
-| hold buffers | < 10% of standard-cell area | 3.88% (385 um2, 5,315 cells) | own check |
-| uclk insertion delay / skew | 350 / 80 ps | 251 ps latest, 240 mean / 21.7 ps | own check |
-| evclk insertion delay / skew | 350 / 80 ps | 204 ps latest, 196 mean / 14.6 ps | own check |
-| skew across the 16 interrupt registers | 30 ps | 0.5 ps | own check |
-| time-base bit-to-bit skew to the first stage | 100 ps | uclk 39.8, evclk 39.9 ps | own check |
-| SLVT share | 32% of cells | 4.4% | own check |
+| setup, func, SS / FF | 0 ps | +38.2 / +194.0 ps | sign-off |
+| hold, func, SS / FF | 0 ps | +32.4 / +9.7 ps | sign-off |
+| setup, shift, SS | 0 ps | +4.27 ns | sign-off |
+| hold, shift, SS / FF | 0 ps | +15.8 / +9.7 ps | sign-off |
+| hold buffers | < 10% of standard-cell area | 3.59% (361 um2, 4,942 cells) | own check |
+| uclk insertion delay / skew | 350 / 80 ps | 261 ps latest, 245 mean / 33.2 ps | own check |
+| evclk insertion delay / skew | 350 / 80 ps | 208 ps latest, 203 mean / 8.7 ps | own check |
+| skew across the 16 interrupt registers | 30 ps | 0.2 ps | own check |
+| time-base bit-to-bit skew to the first stage | 100 ps | uclk 37.6, evclk 50.1 ps | own check |
+| SLVT share | 32% of cells | 4.2% | own check |
 | tree output to interrupt pin | 9 uclk cycles | 7 | own check |
 | merged events per 1,000 uclk cycles | at least 1,000 | 1,000 | bench, workload run |
 | static IR drop per rail | 3% | 1.65% (11.5 mV) | sign-off |
-| port register skew | 30 ps | 10.4 ps | sign-off |
+| port register skew | 30 ps | 12.2 ps | sign-off |
 | DRC, LVS, router markers | none | 0, pass, 0 | sign-off |
 | utilization at the floorplan | 54% | 54.0% | own check |
-| timing models against flat timing, every port | 5 ps, or 1% of the period for late figures | within 4.0 ps | own check |
+| die area | at most 26,953 um2 | 26,952 um2 | sign-off, goals |
+| timing models against flat timing, every port | 5 ps, or 1% of the period for late figures | within 6.7 ps late, 2.5 ps early | own check |
 
 ## Using the repository
 
@@ -86,7 +90,8 @@ mutants), the flow through placement with its own checks (unconstrained endpoint
 constraints that match nothing, illegal macros, unconnected supplies), the equivalence of
 the placed netlist with the RTL, the floorplan and scan check and the supply-feed check
 with their bad-input tests, the early IR estimate, the early sign-off on the placed layout,
-and the proofs in `tb/proofs` with their self-tests. It takes about 11 minutes on 8 cores.
+the proofs in `tb/proofs` and the four-state bench, with their self-tests. It takes about 11
+minutes on 8 cores.
 
 - `make place`, `make cts`, `make route`, `make eco`, `make gds`: the layout in `build/dawsonite_eva/`,
   each stage kept until the content of its inputs changes. `build/` may be a link to a
@@ -105,6 +110,9 @@ and the proofs in `tb/proofs` with their self-tests. It takes about 11 minutes o
 - `make proofs`, `make proofs-selftest` and `make bench-selftest`: the formal proofs in
   `tb/proofs`, each proof failing on its own bad input, and the bench's reset phases
   failing on the faults they look for.
+- `make bench-four-state` and `make bench-four-state-selftest`: the whole bench list in the
+  four-state simulator, which sign-off does not run, and the same list failing on an RTL
+  fault.
 
 The tools that the project needs are the `signoff` command, which is the project's
 sign-off, OpenROAD, KLayout, Yosys and Verilator, and the synthesis, layout, simulation and
@@ -117,8 +125,8 @@ equivalence tools named in `tools/README.rst`, which also says which tool runs e
 - `doc/integration.rst`: what the block assumes of the chip, pins, power feed and scan
 - `doc/design_review.rst`: faults found in the plan, their fixes and the tests that cover them
 - `runs/`: the run table and a record of each run that decided something
-- `views/`: the committed hand-off views (abstract, timing models, hand-off constraints),
-  generated by `make handoff` from the layout of run 9
+- `views/`: the committed hand-off views (abstract, spare-cell list, timing models, hand-off
+  constraints), generated by `make handoff` from the layout of run 11
 - `tb/proofs/README.rst`: the formal proofs of two surviving mutants and of the live floors
 
 ## Known weaknesses and what was not done
@@ -147,4 +155,9 @@ equivalence tools named in `tools/README.rst`, which also says which tool runs e
   by a skew rule, which the models' setup arcs do not express (integration notes, Views).
 - About 380 hold cells sit where no scene missed by less than 20 ps; the route-stage repair
   turned existing buffers into delay cells there, and the corner they serve cannot be told.
+- A spare flop used by a metal-only change is not on a scan chain unless the change also
+  takes its scan input from a neighbour (integration notes, Spare cells). The island pitch
+  is derived from wire cost at SS; no change has yet been made with the spares.
+- The bench ends a failing run with `$finish` after its `BENCH FAIL` line, so its exit
+  status is 0; the project's runners judge it by that line.
 - Acceptance of the abstract by the cluster owner is outside this repository.
