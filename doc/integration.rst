@@ -194,19 +194,20 @@ project's scan shift simulation flushes every chain of the final netlist.
 Hold buffers
 ============
 
-Hold repair added 5,315 cells (385 um2, 3.88% of the standard-cell area) in
-run 9, against the specification's limit of 10%. Almost every cell mends a
+Hold repair added 4,942 cells (361 um2, 3.59% of the standard-cell area) in
+run 11, against the specification's limit of 10%. Almost every cell mends a
 miss at FF. The corner of a cell is the scene in which the endpoints that it
-feeds missed the repair margin. About 380 cells were put in where no scene
-missed by less than 20 ps, and their corner cannot be told.
+feeds missed the repair margin. About 370 cells were put in where no scene
+missed by less than 20 ps, and their corner cannot be told. No spare cell
+counts as a hold cell.
 
 ======  =====  ========  =====  ===  =====  =======  ====
 domain  cells  area um2  share  SS   FF     SS + FF  none
 ======  =====  ========  =====  ===  =====  =======  ====
-uclk    1,405  95.3      0.96%  0    1,342  52       11
-evclk   2,646  211.3     2.13%  0    1,455  819      372
-rclk    26     1.6       0.02%  0    25     1        0
-scan    1,238  77.1      0.78%  1    1,215  19       3
+uclk    1,211  82.1      0.82%  0    1,152  52       7
+evclk   2,591  207.1     2.06%  0    1,271  963      357
+rclk    50     3.1       0.03%  0    49     1        0
+scan    1,090  68.9      0.68%  2    1,068  19       1
 ======  =====  ========  =====  ===  =====  =======  ====
 
 The evclk figure holds the queue macros' write inputs and the ingress
@@ -215,27 +216,27 @@ inputs, whose minimum input delay is 0. By macro:
 ========================================  =====  ========  =====  =====  =======  ====
 macro                                     cells  area um2  share  FF     SS + FF  none
 ========================================  =====  ========  =====  =====  =======  ====
-``g_match[0].u_matcher.u_store.u_macro``  55     3.97      0.04%  55     0        0
-``g_match[1].u_matcher.u_store.u_macro``  58     3.98      0.04%  58     0        0
-``g_match[2].u_matcher.u_store.u_macro``  54     4.43      0.04%  54     0        0
-``g_match[3].u_matcher.u_store.u_macro``  63     5.02      0.05%  63     0        0
-``g_port[0].u_queue.u_sram.u_macro``      116    9.11      0.09%  82     7        27
-``g_port[1].u_queue.u_sram.u_macro``      110    8.88      0.09%  82     5        23
-``g_port[2].u_queue.u_sram.u_macro``      183    13.68     0.14%  101    48       34
-``g_port[3].u_queue.u_sram.u_macro``      100    8.41      0.08%  79     9        12
-``g_port[4].u_queue.u_sram.u_macro``      150    11.78     0.12%  60     44       46
-``g_port[5].u_queue.u_sram.u_macro``      160    12.31     0.12%  113    30       17
-``g_port[6].u_queue.u_sram.u_macro``      94     7.99      0.08%  77     5        12
-``g_port[7].u_queue.u_sram.u_macro``      123    9.94      0.10%  96     2        25
-``g_port[8].u_queue.u_sram.u_macro``      159    11.94     0.12%  80     45       34
-``g_port[9].u_queue.u_sram.u_macro``      103    8.31      0.08%  80     8        15
-``g_port[10].u_queue.u_sram.u_macro``     129    10.24     0.10%  86     17       26
-``g_port[11].u_queue.u_sram.u_macro``     99     8.24      0.08%  79     7        13
-``g_port[12].u_queue.u_sram.u_macro``     111    9.05      0.09%  82     12       17
-``g_port[13].u_queue.u_sram.u_macro``     113    9.11      0.09%  79     10       24
-``g_port[14].u_queue.u_sram.u_macro``     129    10.13     0.10%  88     14       27
-``g_port[15].u_queue.u_sram.u_macro``     128    10.02     0.10%  87     18       23
-all macros                                2237   176.53    1.78%  1581   281      375
+``g_match[0].u_matcher.u_store.u_macro``  67     4.52      0.04%  67     0        0
+``g_match[1].u_matcher.u_store.u_macro``  71     5.23      0.05%  71     0        0
+``g_match[2].u_matcher.u_store.u_macro``  50     3.60      0.04%  50     0        0
+``g_match[3].u_matcher.u_store.u_macro``  55     4.20      0.04%  55     0        0
+``g_port[0].u_queue.u_sram.u_macro``      109    8.65      0.09%  84     2        23
+``g_port[1].u_queue.u_sram.u_macro``      113    9.00      0.09%  93     3        17
+``g_port[2].u_queue.u_sram.u_macro``      120    9.55      0.09%  94     16       10
+``g_port[3].u_queue.u_sram.u_macro``      107    8.82      0.09%  81     5        21
+``g_port[4].u_queue.u_sram.u_macro``      123    9.80      0.10%  80     11       32
+``g_port[5].u_queue.u_sram.u_macro``      105    8.72      0.09%  85     6        14
+``g_port[6].u_queue.u_sram.u_macro``      97     8.22      0.08%  78     5        14
+``g_port[7].u_queue.u_sram.u_macro``      134    10.67     0.11%  94     0        40
+``g_port[8].u_queue.u_sram.u_macro``      121    9.26      0.09%  74     15       32
+``g_port[9].u_queue.u_sram.u_macro``      113    8.94      0.09%  88     6        19
+``g_port[10].u_queue.u_sram.u_macro``     124    9.77      0.10%  88     8        28
+``g_port[11].u_queue.u_sram.u_macro``     113    9.20      0.09%  100    0        13
+``g_port[12].u_queue.u_sram.u_macro``     124    9.87      0.10%  86     8        30
+``g_port[13].u_queue.u_sram.u_macro``     108    8.75      0.09%  86     2        20
+``g_port[14].u_queue.u_sram.u_macro``     96     7.99      0.08%  79     6        11
+``g_port[15].u_queue.u_sram.u_macro``     128    10.09     0.10%  91     1        36
+all macros                                2,078  164.84    1.64%  1,624  94       360
 ========================================  =====  ========  =====  =====  =======  ====
 
 No macro cell mends an SS miss alone. The tables come from the project's
@@ -282,10 +283,11 @@ on them, which count the capturing clock's latency, should not be used. Timing t
 files rests on their typical-only views with a 10% derate, so those arcs are
 estimates. The project's own checks hold the abstract to the interface
 specification, the pad rule and the die, and each timing model, in an
-otherwise empty parent, to flat timing of the routed block. In run 9 every
-port agreed within 4.0 ps in both modes at SS and FF (setup, hold and
-clock-to-output), against a tolerance of 5 ps, or 1% of the period for late
-figures. No port path starts or ends at a register file, so no port figure
+otherwise empty parent, to flat timing of the routed block. In run 11 every
+port agreed in both modes at SS and FF (setup, hold and clock-to-output)
+within 6.7 ps for late figures, against 1% of the period (12.5 ps at that
+port, ``ev_data[293]`` at SS), and within 2.5 ps for early ones, against
+5 ps. No port path starts or ends at a register file, so no port figure
 rests on their typical-only views.
 
 Spare cells

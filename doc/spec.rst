@@ -494,14 +494,14 @@ Hold budget
 Hold repair may add delay cells and buffers up to 10% of the standard-cell
 area. We budget that area by source:
 
-=====================  ======  ==================  ==================
-source                 budget  run 6               run 9
-=====================  ======  ==================  ==================
-register-file inputs   4%      1.21%               1.78%
-scan shift             3%      4.08%               0.71%
-ports and the rest     2%      1.15%               1.39%
-total                  9%      6.44% (664 um2)     3.88% (385 um2)
-=====================  ======  ==================  ==================
+=====================  ======  ==================  ==================  ==================
+source                 budget  run 6               run 9               run 11
+=====================  ======  ==================  ==================  ==================
+register-file inputs   4%      1.21%               1.78%               1.64%
+scan shift             3%      4.08%               0.71%               0.60%
+ports and the rest     2%      1.15%               1.39%               1.36%
+total                  9%      6.44% (664 um2)     3.88% (385 um2)     3.59% (361 um2)
+=====================  ======  ==================  ==================  ==================
 
 The register files have the largest budget because their 50 ps hold time is
 derated to 55 ps. A shift path is one wire from a flop's output to the next
@@ -510,8 +510,10 @@ In run 6, with chains stitched in rows at placement, scan shift went 1.08
 points over its share, almost all of it on hops between two leaves of one
 tree. From run 8 on, the chains are stitched again after the clock tree in
 the order of its leaf clusters, so most hops share a leaf buffer, and scan
-shift takes 0.71%. The split is the project's hold-buffer check on each
-run's final layout (run 9: 5,315 cells over 9,935 um2 of standard cells).
+shift takes 0.71% (run 9) and 0.60% (run 11). The split is the project's
+hold-buffer check on each run's final layout (run 11: 4,942 cells over
+10,063 um2 of standard cells, spares included and never counted as hold
+cells).
 
 Resets
 ======

@@ -153,7 +153,7 @@ equivalence tools named in `tools/README.rst`, which also says which tool runs e
 - The timing models leave the block's derates out of their arcs, so a parent must derate
   the block instance as the hand-off constraints do. `time_gray` and the resets are bounded
   by a skew rule, which the models' setup arcs do not express (integration notes, Views).
-- About 380 hold cells sit where no scene missed by less than 20 ps; the route-stage repair
+- About 370 hold cells sit where no scene missed by less than 20 ps; the route-stage repair
   turned existing buffers into delay cells there, and the corner they serve cannot be told.
 - A spare flop used by a metal-only change is not on a scan chain unless the change also
   takes its scan input from a neighbour (integration notes, Spare cells). The island pitch
