@@ -4,7 +4,8 @@ Spare cells and release 1.1
 
 Release 1.1 adds islands of spare cells to the layout of release 1.0, on the frozen outline
 and with the RTL unchanged. Run 11 is the clean ``make signoff SIGNOFF_ARGS=--record`` of
-commit ``87798d3``, which gave SIGNOFF PASS, and run 12 the release from a clean checkout.
+commit ``87798d3``, which gave SIGNOFF PASS, and run 12 the release from a clean checkout
+of commit ``5ac82e9``, which gave SIGNOFF PASS with the release bars.
 
 Spares as placed
 ================
@@ -121,6 +122,29 @@ The hold report by domain::
     rclk    50     3.12      0.03       0   49    1      0
     scan    1090   68.91     0.68       2   1068  19     1
     all     4942   361.25    3.59       2   3540  1035   365
+
+Release 1.1: run 12
+===================
+
+Release 1.1 is commit ``5ac82e9``, which adds run 11's record and documents to the design of
+``87798d3``. From a clean checkout of it, beside the locked limits, ``make signoff
+SIGNOFF_ARGS=--release`` rebuilt every stage to GDS and the views, ran the whole sign-off
+with the release bars, then the own checks::
+
+    PASS  lock         2 of 2 items passed
+    PASS  rebuilt      8 of 8 items passed
+    PASS  goals        2 of 2 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS dawsonite_eva: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed, and every sign-off figure equals run 11's but the bench's run time,
+since the flow repeats exactly at a fixed thread count. The reports of the utilization,
+clock-tree, hold-buffer, time-base and abstract-timing checks are the same as run 11's line
+for line. Nothing is pending.
+
+Not applicable: ``frozen`` (no ECO on a frozen database), ``antenna`` (the kit states no
+antenna rules), ``levels`` (one flat level) and ``faults`` (no project-specific fault is
+listed).
 
 The bench in four states
 ========================

@@ -20,6 +20,7 @@ run  commit                  stage reached               WNS uclk SS  WNS evclk 
 9    46cdd12                 sign-off, SIGNOFF PASS      +38.6 ps     met           0    +7.1 ps FF         0         0    14,804 (58%)  006_hold_and_release.rst
 10   beb69cb                 release, SIGNOFF PASS       +38.6 ps     met           0    +7.1 ps FF         0         0    14,804 (58%)  006_hold_and_release.rst
 11   87798d3                 sign-off, SIGNOFF PASS      +38.2 ps     met           0    +9.7 ps FF         0         0    14,932 (59%)  007_spare_cells.rst
+12   5ac82e9                 release, SIGNOFF PASS       +38.2 ps     met           0    +9.7 ps FF         0         0    14,932 (59%)  007_spare_cells.rst
 ===  ======================  ==========================  ===========  ============  ===  =================  ========  ===  ============  =====================
 
 From run 3 on, WNS and hold are sign-off's figures on the extracted layout with propagated

@@ -19,15 +19,20 @@ cores 0 to 7 lie in the north band and those of cores 8 to 15 in the south band,
 four counter stores stand east of the centre. `runs/placed.png` shows the placed cells
 coloured by unit, with the spare islands as white squares.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `beb69cb`. From a clean checkout of it, `make signoff` with the
-release bars (`SIGNOFF_ARGS=--release`) gave **SIGNOFF PASS** with 30 checks passed,
-`rebuilt` and `record` among them, and every own check passed (run 10 in `runs/runs.rst`,
-record `runs/006_hold_and_release.rst`). The block is signed off in both modes at SS and
-FF with hold buffers inside their budget. Nothing is open in `signoff/pending`. What the
+Release 1.1 is commit `5ac82e9`. It is release 1.0's design with 60 islands of spare cells
+for metal-only changes, on the frozen outline and with the RTL unchanged. From a clean
+checkout of it, `make signoff` with the release bars (`SIGNOFF_ARGS=--release`) gave
+**SIGNOFF PASS** with 30 checks passed, `rebuilt`, `record` and `goals` among them, and
+every own check passed (run 12 in `runs/runs.rst`, record `runs/007_spare_cells.rst`).
+Every sign-off figure equals run 11's. The block is signed off in both modes at SS and FF
+with hold buffers inside their budget, and nothing is open in `signoff/pending`. What the
 release leaves open is listed under Known weaknesses below, chiefly the acceptance of the
 abstract by the cluster owner. Later commits change only documents and run records.
+
+The previous release, 1.0, is commit `beb69cb` (run 10, record
+`runs/006_hold_and_release.rst`), the same design without spare cells.
 
 ## Status
 
@@ -44,17 +49,18 @@ owner is still ahead.
 |---|---|
 | die | 201.258 x 133.920 um (3:2, wide sides north and south) |
 | core | 196.938 x 129.600 um, 54.0% utilization at the floorplan |
-| cells | 51,363 after synthesis, 63,163 in the final layout (run 11) |
+| cells | 51,363 after synthesis, 58,130 as placed without taps, 63,163 in the final layout (run 11) |
 | macros | 16 `fakeregfile_64x64`, 4 `fakeregfile_128x64` |
 | spare cells | 1,692 in 60 islands, 190.5 um2, 1.89% of the standard-cell area (run 11) |
 
 The specification estimated about 50,000 cells as placed before trial synthesis. The
 measured size at the planned four matchers is about 51,000 cells after synthesis and
-58,000 as placed, and the specification now plans for that.
+58,000 as placed, the 1,692 spares included, and the specification now plans for that.
 
 ## Targets
 
-All figures are from run 11 (commit `87798d3`). Figures on paths through the register
+All figures are from run 11 (commit `87798d3`), and the release run 12 (commit `5ac82e9`)
+repeated every one of them. Figures on paths through the register
 files, the macro power and the IR drop rest on the macros' typical-only views and are
 estimates.
 
