@@ -146,18 +146,20 @@ HANDOFF_VIEWS = dawsonite_eva.lef dawsonite_eva_spares.tsv $(foreach mode,$(MODE
 handoff: views
 	mkdir -p views && cp $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) views/
 
-# Sign-off rebuilds every stage from the sources, runs the sign-off command on both modes and
-# corners, and then the project's own checks where they are present. Their failures count too.
+# Sign-off rebuilds every stage from the sources, release 1.1's layout and the metal-only change
+# of release 1.2 on it, runs the sign-off command on the patched layout in both modes and at both
+# corners, and then the project's own checks on it. Their failures count too.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 -include checks/checks.mk
 include tb/proofs/proofs.mk
+include eco/eco.mk
 signoff: build-folder
 	$(MAKE) clean
-	$(MAKE) views
+	$(MAKE) eco-views eco-synth eco-equivalence
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
-	if [ -f checks/checks.mk ]; then $(MAKE) own-checks || status=1; fi; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_eco || status=1; \
+	if [ -f checks/checks.mk ]; then $(MAKE) own-checks $(ECO_CHECK_INPUTS) || status=1; fi; \
 	exit $$status
 
 # Supply feeds of the sign-off configuration, from the floorplan's M9 straps and the pad rule.

@@ -7,6 +7,7 @@ CHECK_NETLIST ?= $(CHECK_BUILD)/6_final.v
 CHECK_CHAINS ?= $(CHECK_BUILD)/reports/4_cts_scan_chains.tsv
 CHECK_HOLD_CELLS ?= $(addprefix $(CHECK_BUILD)/reports/,4_cts_hold_cells.tsv 5_1_hold_cells.tsv 5_3_eco_hold_cells.tsv)
 CHECK_RTL ?= $(sort $(wildcard rtl/*.v))
+CHECK_TESTS ?= tb
 CHECK_CORNERS ?= SS FF
 CHECK_MODES ?= func:constraints/func.sdc shift:constraints/shift.sdc
 CHECK_TIMEOUT ?= 1800
@@ -140,10 +141,10 @@ define simulation_check
 endef
 
 check-irq-latency: $(CELL_MODELS)
-	$(call simulation_check,irq-latency,latency_tb,tb/latency/latency_tb.sv $(KIT_MODELS) $(CHECK_RTL),LATENCY PASS)
+	$(call simulation_check,irq-latency,latency_tb,$(CHECK_TESTS)/latency/latency_tb.sv $(KIT_MODELS) $(CHECK_RTL),LATENCY PASS)
 
 check-xprop: $(CELL_MODELS)
-	$(call simulation_check,xprop,xprop_tb,tb/xprop/xprop_tb.sv $(KIT_MODELS) $(CHECK_RTL),XPROP PASS)
+	$(call simulation_check,xprop,xprop_tb,$(CHECK_TESTS)/xprop/xprop_tb.sv $(KIT_MODELS) $(CHECK_RTL),XPROP PASS)
 
 # The chain lengths come from the stitching report, whose every line must read. Tap and fill
 # cells have no function and leave the copy of the netlist.
@@ -160,7 +161,7 @@ check-scan-shift: $(CELL_MODELS)
 	if [ -f $(CHECK_NETLIST) ]; then \
 		sed -E '/^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* [^ ]+ \(\);$$/d' $(CHECK_NETLIST) > $(SCAN_RUN)/netlist.v; \
 	fi
-	$(call simulation_check,scan-shift,scan_shift_tb,tb/scan/scan_shift_tb.sv $(KIT_MODELS) $(SCAN_RUN)/netlist.v,\
+	$(call simulation_check,scan-shift,scan_shift_tb,$(CHECK_TESTS)/scan/scan_shift_tb.sv $(KIT_MODELS) $(SCAN_RUN)/netlist.v,\
 		SCAN SHIFT PASS,+lengths=$(abspath $(SCAN_RUN)/lengths.txt),$(SCAN_RUN)/lengths.txt)
 
 # SELF-TEST
