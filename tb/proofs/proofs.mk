@@ -29,3 +29,13 @@ bench-four-state-selftest:
 	SIMULATE='$(BENCH_SIMULATE)' tb/proofs/four_state.sh $(PROOF_CASES)/time_pipeline_reset.patch $(PROOF_WORK) FAIL
 
 proofs proofs-selftest bench-selftest bench-four-state bench-four-state-selftest: build-folder
+
+.PHONY: eco-proofs eco-proofs-selftest
+
+# The register port's handshake on the patched copy of release 1.2
+eco-proofs: eco-sources
+	tb/proofs/handshake.sh $(ECO_SOURCES)/rtl $(PROOF_WORK)/eco PASS
+
+# The same proofs fail on the RTL of release 1.1
+eco-proofs-selftest: build-folder
+	tb/proofs/handshake.sh rtl $(PROOF_WORK)/release FAIL
