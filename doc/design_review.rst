@@ -4,7 +4,8 @@ Dawsonite-EVA plan review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and again later from the plan alone. Row 18 was found by the bench and reviewed
-the same way, because its fix changes the merge tree. Each row is
+the same way, because its fix changes the merge tree. Row 19 is the register port's change of
+release 1.2, and row 20 was found by its handshake proof. Each row is
 a case that failed the plan as it stood, the fix that the specification now
 carries, and the bench run or layout check that covers it. Run names are the
 bench's plusargs (``test=NAME``).
@@ -24,8 +25,8 @@ bench's plusargs (``test=NAME``).
        sample and overruns. With both resets together the pointers                the round trip.
        keep random values.
 4      A toggle handshake on the register port replays a request after  high      Four-phase level handshake, all zero when idle and in every     test=reset_alone,
-       a uclk reset, acknowledges a new one unexecuted, and an rclk               reset. Requests are idempotent.                                 test=reset_together
-       reset alone makes a phantom request.
+       a uclk reset, acknowledges a new one unexecuted, and an rclk               reset. A request not yet acknowledged executes after a uclk     test=reset_together
+       reset alone makes a phantom request.                                       reset; one already acknowledged is not repeated (row 19).
 5      Last-A stamps without a valid bit pair a B after reset with a    high      Valid bit per entry, cleared by reset and by every matcher      test=wrap,
        stamp of 0, alias after 2^40 steps, and pair the old A ID with             register write, and an ageing sweep.                            test=reset_alone
        a new B after reprogramming.
@@ -64,6 +65,18 @@ bench's plusargs (``test=NAME``).
        buffers win every tie against the busy core and take most of               cycle.                                                          test=triggers
        the tree's slots, so the merge passes 709 of the 750 events
        offered per 1,000 cycles and the core runs out of credits.
+19     A uclk reset after the uclk side has acknowledged a request,     high      The uclk side keeps its acknowledge through a uclk reset while  test=reset_alone (1.2
+       with ``reg_req`` still high, clears the acknowledge.                       the request level is seen (release 1.2, metal-only on two       bench), handshake proofs,
+       ``reg_ack`` falls ahead of ``reg_req``, against the four-phase             spares). An executed request is not repeated, and the reset     runs 13 and 14
+       rule, and the request executes again. A SNAPSHOT write then                clears the effect of an executed write.
+       captures the counts since the reset, and a master that takes
+       the fall of ``reg_ack`` as the end of its request starts the
+       next one.
+20     A counter read withdrawn while it waits completes in the two     medium    The master keeps ``reg_req`` low for two rclk cycles after a    handshake proof (held
+       uclk cycles that the withdrawal takes to cross. Its acknowledge            request that ends without ``reg_ack``. The RTL is unchanged,    acknowledge, with that
+       is still in the rclk synchronizer when a new request starts,               since the fix would need more than a metal-only change.         pause)
+       which takes it: ``reg_ack`` rises before the new request has
+       executed and falls with ``reg_req`` high.
 =====  ===============================================================  ========  ==============================================================  ===========================
 
 Lesser points taken into the specification without a row: pairs may be

@@ -57,6 +57,12 @@ Software
   while ingress traffic is stopped.
 - A counter read that returns the busy bit is retried after the matcher is
   disabled.
+- After every uclk reset the configuration is written again. Since release
+  1.2 a write that the block executed before the reset is not repeated, so
+  the reset clears its effect, while ``reg_ack`` stays high until
+  ``reg_req`` falls (interface specification, Register port).
+- After a request that ends without ``reg_ack`` (a withdrawn counter read),
+  ``reg_req`` stays low for at least two rclk cycles.
 
 Pins
 ====
@@ -247,10 +253,12 @@ Views
 =====
 
 ``make views`` builds the hand-off views from the final layout into
-``views/`` in the build folder, and ``make signoff`` builds them with every
-sign-off. ``make handoff`` copies the abstract, the spare-cell list, the
-hand-off constraints and the timing models into ``views/`` in the
-repository, which is the set that is committed. Sign-off compares each of
+``views/`` in the build folder. Since release 1.2 the released layout is the
+patched one, whose views ``make eco-views`` builds into ``eco_views/`` and
+``make signoff`` builds with every sign-off. ``make eco-handoff`` copies the
+abstract, the spare-cell list, the hand-off constraints and the timing
+models into ``views/`` in the repository, which is the set that is
+committed. Sign-off compares each of
 them with the views that it has just built. The netlist, the parasitics and the GDS stay in the build folder.
 
 ====================  ==================================  ===========================================================
@@ -266,8 +274,8 @@ hand-off constraints  ``dawsonite_eva_func.sdc`` and      ``constraints/handoff_
                                                           clock pin and without input driving cells
 netlist               ``dawsonite_eva.v``                 the final layout, with scan, lockup latches, hold
                                                           and port buffers
-spare cells           ``dawsonite_eva_spares.tsv``        the final layout: every spare's instance, cell, domain
-                                                          and origin in um
+spare cells           ``dawsonite_eva_spares.tsv``        the final layout: every spare's instance, cell, domain,
+                                                          origin in um and use
 parasitics            ``dawsonite_eva_slow.spef`` and     one extraction, since the kit has one set of RC
                       ``dawsonite_eva_fast.spef``         rules
 layout                ``dawsonite_eva.gds``               the kit's cell layouts, with empty register-file
@@ -302,10 +310,10 @@ all LVT, and an SDFHx1 for each clock domain around it, with every input
 tied low through the island's own tie cells and every output open. The
 block specification (Spare cells) derives the contents and the pitch.
 
-``dawsonite_eva_spares.tsv`` lists every spare with its cell, its domain
-and its origin. A flop's domain is the tree that clocks it; a gate takes
-the domains of its island's flops. The list is written by ``make views``
-from the final layout, committed by ``make handoff``, and compared by
+``dawsonite_eva_spares.tsv`` lists every spare with its cell, its domain,
+its origin and whether a change uses it. A flop's domain is the tree that clocks it; a gate takes
+the domains of its island's flops. The list is written by ``make eco-views``
+from the final layout, committed by ``make eco-handoff``, and compared by
 sign-off with the one just built, so it cannot fall behind the layout.
 
 A metal-only change uses the spares as follows:
@@ -327,6 +335,25 @@ A metal-only change uses the spares as follows:
   chain flop. A change that leaves it off the chains costs that flop's
   coverage only.
 - Sign the changed layout off like the original, with the same limits.
+
+Release 1.2 made the first such change. It keeps the register port's
+acknowledge through a uclk reset while the request level is seen, so that
+``reg_ack`` never falls while ``reg_req`` is high (block specification,
+Register port). Two spares of island c3r3, beside the register port, carry
+it:
+
+======================  ========  ==============================================================
+spare                   cell      use
+======================  ========  ==============================================================
+``spare_c3r3_inv_3``    INVx2     inverts the acknowledge register's next state of release 1.1
+``spare_c3r3_oai21_0``  OAI21x1   ORs in the acknowledge held while the request level is seen,
+                                  and drives the register's D pin
+======================  ========  ==============================================================
+
+The other 1,690 spares remain free. The spare list marks each spare as used
+or not in its last column. Release 1.2 changed only the masks of M1 to M3
+and the vias V1 and V2; every cell, the pins, the clock tree and the layers
+from V3 up are release 1.1's.
 
 Open items
 ==========

@@ -104,22 +104,30 @@ The port is a four-phase handshake on rclk:
 Conflicts:
 
 - A request while uclk is in reset waits and executes after the reset.
-- A uclk reset that arrives after ``reg_ack`` has risen, while ``reg_req`` is
-  still high, drops ``reg_ack`` within 4 rclk cycles of ``uclk_rst_n``
-  falling. The request executes again after the reset, and ``reg_ack`` rises a
-  second time. A master that sees ``reg_ack`` fall while it still holds
-  ``reg_req`` must keep holding the request until ``reg_ack`` rises again.
-- A read executed again in this way returns the state after the reset, so
-  HORIZON, MERGED_COUNT, CYCLE_COUNT, TRIG_STATUS, the matcher registers, the
-  counters and DROP_COUNT can differ from the first result. A write executes
-  twice, with the same result as one write made after the reset. For example,
-  a SNAPSHOT write captures the counts since the reset, and a CONTROL write
-  meets the clear sweep that follows the reset.
+- A uclk reset never lowers ``reg_ack`` while ``reg_req`` is high. Once the
+  block has executed a request, the request is not executed again, whatever
+  uclk resets come before ``reg_ack`` falls. ``reg_ack`` can rise while uclk
+  is in reset.
+- A write executed before a uclk reset is therefore not repeated, and the
+  reset clears its effect. A HORIZON or WINDOW write that a uclk reset follows
+  reads back its reset value, and a SNAPSHOT write captures nothing after the
+  reset. A master repeats its configuration after every uclk reset.
+- A read executed before a uclk reset returns the state before the reset.
+- A request that a uclk reset meets before the block has executed it (a
+  counter read still waiting for its matcher, for example) executes after the
+  reset, and returns or changes the state after the reset.
 - An rclk reset during a request withdraws it. The request may or may not
   have executed, and a write executes whole or not at all. After the reset
   the block starts no request until the uclk side has dropped its
   acknowledge, and the first request after that executes normally.
+- A request that ends without ``reg_ack`` (a counter read withdrawn while it
+  waits) may still be executed and acknowledged inside the block. The master
+  keeps ``reg_req`` low for at least two rclk cycles before it starts the next
+  request, or that request can take the old acknowledge.
 - A request meeting an evclk reset executes normally.
+
+Release 1.1 behaved otherwise: a uclk reset after ``reg_ack`` had risen
+dropped it, and the request executed a second time after the reset.
 
 Register map
 ============

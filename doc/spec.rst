@@ -308,7 +308,10 @@ forward as M4 does, and never stalls the merge. If no free cycle comes within
 64 uclk cycles the read completes with the busy bit set and no count, so that
 software can disable the matcher and retry. Software that needs a bounded
 readout time disables the matcher first. A read that is still waiting is
-abandoned, without an acknowledge, if its request is withdrawn.
+abandoned if its request is withdrawn. The withdrawal takes two uclk edges to
+cross, and a read that completes in them is still acknowledged inside the
+block, so the master waits two rclk cycles before its next request
+(interface specification, Register port).
 
 Trigger unit
 ============
@@ -355,10 +358,21 @@ uclk through a synchronizer. The uclk side executes the request once, loads
 the read data and raises its acknowledge level, which crosses back to rclk
 and drives ``reg_ack``. When ``reg_req`` falls the levels fall in turn.
 
-Every request is idempotent, so a request that a uclk reset interrupts simply
-executes after the reset. The uclk side holds its acknowledge low while uclk
-is in reset, so the port does not acknowledge then. After an rclk reset the
-rclk side starts no request until the synchronized acknowledge is low.
+A request that a uclk reset meets before the uclk side has acknowledged it
+executes after the reset, since the level and the word are held on the rclk
+side. An acknowledge that the uclk side has raised is kept through a uclk
+reset for as long as the request level is seen, so ``reg_ack`` never falls
+while ``reg_req`` is high and an executed request is never repeated. The
+reset clears the effect of a write executed before it, and ``reg_ack`` can
+rise while uclk is in reset. At power-on the rclk reset clears the request
+level within the uclk reset's minimum length, so no acknowledge survives it.
+After an rclk reset the rclk side starts no request until the synchronized
+acknowledge is low.
+
+Release 1.2 brought the kept acknowledge as a metal-only change on two spare
+cells (Spare cells, and the integration notes). Release 1.1 cleared the
+acknowledge in every uclk reset, so a request acknowledged before the reset
+was executed again after it and ``reg_ack`` fell while ``reg_req`` was high.
 
 The merged-event counter (events loaded into the root register) and the uclk
 cycle counter are free-running 32-bit counters, cleared by a uclk reset and
@@ -573,7 +587,8 @@ rclk_rst_n   4 rclk cycles, 20 ns     the reset synchronizer and one rclk cycle 
 
 No port accepts a transfer while the logic behind it is in reset or flushing:
 the ingress ports grant no credit and drop packets, ``trig_ack`` is ignored,
-and the register port does not acknowledge while uclk is in reset.
+and the register port executes no request while uclk is in reset. It may
+still raise ``reg_ack`` then, for a request executed before the reset.
 
 Floorplan
 =========
@@ -710,25 +725,25 @@ trigger conditions, a select or enable in a merge node or the ingress, and a
 bit more of a count or a compare in the matchers' update and threshold
 logic. The island holds the gates for those:
 
-===========  =====  ==========================================================
-cell         count  use
-===========  =====  ==========================================================
-NAND2x1      4      decode and enable terms, AND with an inverter
-NOR2x1       4      decode and enable terms, OR with an inverter
-NAND3x1      1      three-input decode term
-NOR3x1       1      three-input decode term
-INVx2        4      polarity, and AND or OR from the NAND and NOR gates
-AOI21x1      1      and-or term
-OAI21x1      1      or-and term
-AOI22x1      2      two-way select, with an inverter a mux
-OAI22x1      2      two-way select
-XOR2x1       1      sum bit of a count, compare bit
-XNOR2x1      1      equality bit of a compare
-BUFx2        2      fan-out, slew restore
-BUFx4f       1      drive of a patch net that crosses a tile
-SDFHx1       1 or 2 one register bit, a flop for each domain around the island
-TIELOx1      2      ties every input low, within the tie's load limit
-===========  =====  ==========================================================
+===========  ======  ==========================================================
+cell         count   use
+===========  ======  ==========================================================
+NAND2x1      4       decode and enable terms, AND with an inverter
+NOR2x1       4       decode and enable terms, OR with an inverter
+NAND3x1      1       three-input decode term
+NOR3x1       1       three-input decode term
+INVx2        4       polarity, and AND or OR from the NAND and NOR gates
+AOI21x1      1       and-or term
+OAI21x1      1       or-and term
+AOI22x1      2       two-way select, with an inverter a mux
+OAI22x1      2       two-way select
+XOR2x1       1       sum bit of a count, compare bit
+XNOR2x1      1       equality bit of a compare
+BUFx2        2       fan-out, slew restore
+BUFx4f       1       drive of a patch net that crosses a tile
+SDFHx1       1 or 2  one register bit, a flop for each domain around the island
+TIELOx1      2       ties every input low, within the tie's load limit
+===========  ======  ==========================================================
 
 The gates are LVT, the flavour of most of the logic, so that a patch does
 not raise the SLVT share. One island holds 28 or 30 cells and about
@@ -790,3 +805,22 @@ Insertion and later stages
 - The spares count among the cells in the utilization report, which gives
   their share, and never as hold cells. The clock checks count the spare
   flops as sinks of their trees.
+
+Metal-only changes
+------------------
+
+A change is written as gates on the changed register's next state, in terms
+of nets of the base layout (``eco/register_ack.tcl`` for release 1.2). The
+ECO stage on release 1.1's routed database takes for each gate the nearest
+free spare of its cell to the changed register, moves its inputs from the
+tie net to their sources and its output to the register's pin, and gives the
+spare no other change. Every other wire is held in place while the touched
+nets are routed on M2 and M3, the lowest pair of layers that runs both ways,
+so that the change needs the masks of M1 to M3 and the vias V1 and V2 only.
+The stage starts only when the rebuilt base equals release 1.1's layout,
+and ``make signoff`` also proves the patched netlist equal to the new RTL.
+
+Release 1.2 used ``spare_c3r3_inv_3`` (INVx2) and ``spare_c3r3_oai21_0``
+(OAI21x1) of the island beside the register port, about 10 um from the
+acknowledge register. The other 1,690 spares remain, among them the AOI21
+and the three other inverters of that island.
