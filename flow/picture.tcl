@@ -8,21 +8,21 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(LAYOUT_DEF)
 set block [ord::get_db_block]
 set show $::env(SHOW)
-if {$show ni {units clocks}} { error "Picture: SHOW is units or clocks, not $show" }
+if {$show ni {units clocks eco}} { error "Picture: SHOW is units, clocks or eco, not $show" }
 
 # Highlight groups draw in fixed colours.
 array set colour {0 #00ff00 1 #ffff00 2 #00ffff 3 #ff00ff 4 #ff0000 5 #008000 6 #800080 7 #0000ff}
 
-# The legend runs along the bottom edge, below the die.
-proc legend {entries} {
-    set x 0.0
+# The legend runs along the bottom edge, below the die, or below the area of a detail.
+proc legend {entries {origin {0.0 -4.0}} {scale 1.0}} {
+    lassign $origin x y
     foreach {colours text} $entries {
         foreach colour $colours {
-            add_label -position [list $x -4.0] -anchor "left center" -size 10 -color $colour "\u25a0"
-            set x [expr {$x + 3.0}]
+            add_label -position [list $x $y] -anchor "left center" -size 10 -color $colour "\u25a0"
+            set x [expr {$x + 3.0 * $scale}]
         }
-        add_label -position [list [expr {$x + 0.5}] -4.0] -anchor "left center" -size 10 -color #c0c0c0 $text
-        set x [expr {$x + 1.6 * [string length $text] + 4.5}]
+        add_label -position [list [expr {$x + 0.5 * $scale}] $y] -anchor "left center" -size 10 -color #c0c0c0 $text
+        set x [expr {$x + (1.6 * [string length $text] + 4.5) * $scale}]
     }
 }
 
@@ -34,10 +34,12 @@ proc png_chunk {file type data} {
 
 # Qt writes a full-colour PNG of some 600 kB at this size. The picture is taken as PPM and
 # written again with a 6 x 6 x 6 colour cube as palette, which keeps it near 100 kB.
-proc save_picture {path} {
+proc save_picture {path {area {}}} {
     set die [[ord::get_db_block] getDieArea]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set area [list -1.0 -8.0 [expr {[$die xMax] / double($dbu) + 1.0}] [expr {[$die yMax] / double($dbu) + 1.0}]]
+    if {$area eq ""} {
+        set area [list -1.0 -8.0 [expr {[$die xMax] / double($dbu) + 1.0}] [expr {[$die yMax] / double($dbu) + 1.0}]]
+    }
     set raw $path.ppm
     save_image -area $area -width 800 $raw
     set file [open $raw rb]
@@ -209,4 +211,61 @@ if {$show eq "clocks"} {
         gui::set_display_controls "Layers/$layer" color #383838
     }
     save_picture $::env(PICTURE)
+}
+
+# METAL-ONLY CHANGE
+# The nets that the change touched, in colours, over the other wiring of M1 to M3 in grey, with
+# the spares that it used and the changed register outlined. The area holds those cells with a
+# margin, and the legend runs below it.
+if {$show eq "eco"} {
+    set file [open $::env(ECO_NETS)]
+    set touched [split [string trim [read $file]] \n]
+    close $file
+    set dbu [$block getDbUnitsPerMicron]
+    set entries {}
+    set group 0
+    foreach name $touched {
+        if {[$block findNet $name] eq "NULL"} { error "Picture: no net $name" }
+        gui::highlight_net $name $group
+        lappend entries $colour($group) $name
+        incr group
+    }
+    set box {}
+    foreach name [split $::env(ECO_CELLS) ,] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "Picture: no instance $name" }
+        gui::highlight_inst $name 7
+        set bounds [$inst getBBox]
+        set corners [lmap value [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]] { expr {$value / double($dbu)} }]
+        if {$box eq ""} {
+            set box $corners
+        } else {
+            set box [list [expr {min([lindex $box 0], [lindex $corners 0])}] [expr {min([lindex $box 1], [lindex $corners 1])}] \
+                [expr {max([lindex $box 2], [lindex $corners 2])}] [expr {max([lindex $box 3], [lindex $corners 3])}]]
+        }
+    }
+    lassign $box x_min y_min x_max y_max
+    set margin 5.0
+    set x_min [expr {$x_min - $margin}]
+    set x_max [expr {$x_max + $margin}]
+    set y_max [expr {$y_max + $margin}]
+    set y_min [expr {$y_min - $margin}]
+    set scale [expr {($x_max - $x_min) / 210.0}]
+    set row [expr {8.0 * $scale}]
+    set rows 0
+    for {set first 0} {$first < [llength $entries]} {incr first 6} {
+        incr rows
+        legend [lrange $entries $first [expr {$first + 5}]] [list [expr {$x_min + $scale}] [expr {$y_min - $rows * $row}]] [expr {1.3 * $scale}]
+    }
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    foreach layer {M4 M5 M6 M7 M8 M9 V3 V4 V5 V6 V7 V8 Pad} {
+        gui::set_display_controls "Layers/$layer" visible false
+    }
+    foreach layer {M1 M2 M3 V1 V2} {
+        gui::set_display_controls "Layers/$layer" color #383838
+    }
+    save_picture $::env(PICTURE) [list $x_min [expr {$y_min - ($rows + 1) * $row}] $x_max $y_max]
 }
