@@ -24,9 +24,11 @@ all: ci-flow
 
 # Landing checks: the sign-off checks that need only the sources, the flow through placement,
 # equivalence, the floorplan and feed checks, the early sign-off on the placed layout, the
-# proofs and the four-state bench with their self-tests.
+# proofs and the four-state bench with their self-tests, for release 1.1's sources and for the
+# patched copy of release 1.2.
 ci: signoff-sources ci-flow signoff-early proofs proofs-selftest bench-selftest bench-four-state \
-	bench-four-state-selftest
+	bench-four-state-selftest eco-signoff-sources eco-proofs eco-proofs-selftest eco-bench-selftest \
+	eco-bench-four-state eco-bench-four-state-selftest
 
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8

@@ -115,7 +115,8 @@ Conflicts:
 - A read executed before a uclk reset returns the state before the reset.
 - A request that a uclk reset meets before the block has executed it (a
   counter read still waiting for its matcher, for example) executes after the
-  reset, and returns or changes the state after the reset.
+  reset, on the state after the reset. A counter read then meets the clear
+  sweep, under the rule for reads during a sweep below.
 - An rclk reset during a request withdraws it. The request may or may not
   have executed, and a write executes whole or not at all. After the reset
   the block starts no request until the uclk side has dropped its

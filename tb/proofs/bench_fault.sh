@@ -8,7 +8,8 @@ patch_file=$(realpath "$1")
 test_name=$2
 pattern=$3
 here=$(cd "$(dirname "$0")" && pwd)
-root=$(cd "$here/../.." && pwd)
+# SOURCE_ROOT names another copy of the sources, such as the patched copy of a release.
+root=$(cd "${SOURCE_ROOT:-$here/../..}" && pwd)
 name=$(basename "$1" .patch)
 mkdir -p "$4"
 work=$(realpath "$4")/bench_$name

@@ -5,7 +5,8 @@ if [ $# -ne 3 ] || [ -z "$SIMULATE" ]; then
   exit 2
 fi
 here=$(cd "$(dirname "$0")" && pwd)
-root=$(cd "$here/../.." && pwd)
+# SOURCE_ROOT names another copy of the sources, such as the patched copy of a release.
+root=$(cd "${SOURCE_ROOT:-$here/../..}" && pwd)
 name=$([ "$1" = "-" ] && echo rtl || basename "$1" .patch)
 mkdir -p "$2"
 work=$(realpath "$2")/four_state_$name
