@@ -62,10 +62,14 @@ foreach inst [spare_cells] {
     } else {
         error "Spare list: island $island has no flop"
     }
-    # A spare is in use once a change has given its output a net.
+    # A spare is in use once a change has given its output a net. A tie cell's output is the
+    # island's tie net.
     set used no
     foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set used yes }
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match spare_*_tie_*_net [$net getName]]} {
+            set used yes
+        }
     }
     lassign [$inst getLocation] x y
     lappend rows [format "%s\t%s\t%s\t%.3f\t%.3f\t%s" [$inst getName] [[$inst getMaster] getName] $domain \

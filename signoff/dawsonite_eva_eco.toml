@@ -42,6 +42,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The seven nets that the patch touches: the two new ones, the three whose pins changed and the
+# island's two tie nets.
+[[goal]]
+figure = "nets_rerouted"
+max = 7
+
 # HAND-OFF VIEWS
 # The committed abstract, spare-cell list, timing models and hand-off constraints, copied by
 # make eco-handoff from the views of the patched layout, must equal the ones that make eco-views
