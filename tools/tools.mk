@@ -8,6 +8,8 @@ EQCHECK ?= eqcheck
 SYNTHESIZE = $(GATESYN) tools/synth.tcl $(1) $(THREADS) $(2) $(3)
 
 # One stage script of the router: $(call LAYOUT,SCRIPT,LOG)
+# Scripts that need the router's own commands source ROUTER_HOOKS.
+ROUTER_HOOKS = tools/router_hooks.tcl
 LAYOUT = $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
 # Versions for the record
