@@ -3,6 +3,7 @@ source flow/kit.tcl
 source flow/clock_report.tcl
 source flow/modes.tcl
 source flow/eco_metal_procs.tcl
+source $::env(ROUTER_HOOKS)
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
 source $::env(ECO_PATCH)
@@ -18,8 +19,8 @@ write_verilog $results/7_eco_metal.v
 
 # WIRING
 # Opens by metal alone, and the router's markers over the whole layout
-set opens [check_wiring]
-detailed_route -check_only -output_drc $reports/7_eco_metal_drc.rpt
+set opens [wiring_faults]
+write_route_markers $reports/7_eco_metal_drc.rpt
 set file [open $reports/7_eco_metal_drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $file]]
 close $file

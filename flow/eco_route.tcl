@@ -1,6 +1,7 @@
 # Scratch session: every wire that the change leaves alone becomes a fixed special wire, so that
 # the router can neither move it nor route that net again, and only the touched nets are routed.
 source flow/kit.tcl
+source $::env(ROUTER_HOOKS)
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
 read_def $results/7_1_eco_patch.def
@@ -41,9 +42,7 @@ puts "held wires of $held nets"
 
 # ROUTING
 # The touched nets keep to the lowest signal layers that reach them.
-set layers $::env(ECO_LAYERS)
-set nets [lmap name $touched { $block findNet $name }]
-set_net_routing -layers $layers [get_nets $touched]
+route_within_layers [get_nets $touched] $::env(ECO_LAYERS)
 global_route -verbose
-detailed_route -no_timing -droute_end_iter 64 -output_drc $reports/7_2_eco_route_drc.rpt
+route_touched_nets $reports/7_2_eco_route_drc.rpt
 write_def $results/7_2_eco_route.def
