@@ -49,8 +49,8 @@ EQUIVALENCE = rm -rf $(1) && mkdir -p $(1)/in && \
 	cd $(1) && $(EQCHECK) --config job.yaml > equivalence.log 2>&1
 comma = ,
 
-# A failed equivalence whose first differing output is the one named: $(call EQUIVALENCE_DIFFERS_AT,FOLDER,PORT)
-EQUIVALENCE_DIFFERS_AT = grep -q "Found difference for PO: $(2) " $(1)/equivalence.log
+# An equivalence that ended with a difference, not without an answer: $(call EQUIVALENCE_DIFFERS,FOLDER)
+EQUIVALENCE_DIFFERS = grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(1)/equivalence.log
 
 # GDS merge of a routed DEF with the cells' layouts: $(call GDS_MERGE,SCRIPT) followed by its options
 PYTHON_EXE ?= python3
