@@ -26,7 +26,9 @@ module handshake_top;
   end
 
   // DESIGN
-  // Every input, both resets included, is free in every step.
+  // Every input, both resets included, is free in every step. For same_ports the design is a
+  // miter of the RTL and a mutant, which share every input, and the handshake is watched on the
+  // side of the RTL.
   (* anyseq *) wire        uclk_rst_n;
   (* anyseq *) wire        rclk_rst_n;
   (* anyseq *) wire        reg_req;
@@ -39,26 +41,53 @@ module handshake_top;
   wire request;
   wire acknowledge;
   wire execute;
+  wire ports_differ;
 
-  dawsonite_eva dut (
-    .uclk(uclk),
-    .rclk(rclk),
-    .scan_clk(1'b0),
-    .scan_mode(1'b0),
-    .scan_en(1'b0),
-    .uclk_rst_n(uclk_rst_n),
-    .rclk_rst_n(rclk_rst_n),
-    .reg_req(reg_req),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
-    .reg_ack(reg_ack),
-    .uclk_rst(uclk_rst),
-    .rclk_rst(rclk_rst),
-    .\u_regs.request (request),
-    .\u_regs.acknowledge (acknowledge),
-    .\u_regs.execute (execute)
-  );
+  generate
+    if (CHECK == "same_ports") begin : g_pair
+      miter pair (
+        .in_uclk(uclk),
+        .in_rclk(rclk),
+        .in_scan_clk(1'b0),
+        .in_scan_mode(1'b0),
+        .in_scan_en(1'b0),
+        .in_uclk_rst_n(uclk_rst_n),
+        .in_rclk_rst_n(rclk_rst_n),
+        .in_reg_req(reg_req),
+        .in_reg_write(reg_write),
+        .in_reg_addr(reg_addr),
+        .in_reg_wdata(reg_wdata),
+        .gold_reg_ack(reg_ack),
+        .gold_uclk_rst(uclk_rst),
+        .gold_rclk_rst(rclk_rst),
+        .\gold_u_regs.request (request),
+        .\gold_u_regs.acknowledge (acknowledge),
+        .\gold_u_regs.execute (execute),
+        .trigger(ports_differ)
+      );
+    end else begin : g_single
+      dawsonite_eva dut (
+        .uclk(uclk),
+        .rclk(rclk),
+        .scan_clk(1'b0),
+        .scan_mode(1'b0),
+        .scan_en(1'b0),
+        .uclk_rst_n(uclk_rst_n),
+        .rclk_rst_n(rclk_rst_n),
+        .reg_req(reg_req),
+        .reg_write(reg_write),
+        .reg_addr(reg_addr),
+        .reg_wdata(reg_wdata),
+        .reg_ack(reg_ack),
+        .uclk_rst(uclk_rst),
+        .rclk_rst(rclk_rst),
+        .\u_regs.request (request),
+        .\u_regs.acknowledge (acknowledge),
+        .\u_regs.execute (execute)
+      );
+      assign ports_differ = 1'b0;
+    end
+  endgenerate
 
   // EDGES
   // The flip-flops take the values of the step before their clock edge.
@@ -139,8 +168,10 @@ module handshake_top;
   generate
     if (CHECK == "ack_held") begin : g_ack_held
       always @(*) assert (!(ack_dropped & reg_req_before & ~rclk_rst_before));
-    end else begin : g_single_execute
+    end else if (CHECK == "single_execute") begin : g_single_execute
       always @(*) assert (!executed_again);
+    end else begin : g_same_ports
+      always @(*) assert (!ports_differ);
     end
   endgenerate
 

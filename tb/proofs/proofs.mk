@@ -39,3 +39,26 @@ eco-proofs: eco-sources
 # The same proofs fail on the RTL of release 1.1
 eco-proofs-selftest: build-folder
 	tb/proofs/handshake.sh rtl $(PROOF_WORK)/release FAIL
+
+.PHONY: eco-mutant-tests eco-mutant-proofs eco-mutant-proofs-selftest
+ECO_CASES = tests/cases/eco
+ECO_MUTANT_WORK = $(PROOF_WORK)/eco/mutants
+
+# Each mutant of the acknowledge in the uclk reset fails the test that kills it
+eco-mutant-tests: eco-sources
+	tb/proofs/handshake.sh $(ECO_SOURCES)/rtl $(ECO_MUTANT_WORK) FAIL ack_held $(ECO_CASES)/acknowledge_kept.patch
+	tb/proofs/handshake.sh $(ECO_SOURCES)/rtl $(ECO_MUTANT_WORK) FAIL ack_held $(ECO_CASES)/acknowledge_or_request.patch
+	SOURCE_ROOT=$(ECO_SOURCES) tb/proofs/bench_fault.sh $(ECO_CASES)/acknowledge_from_request.patch reset_alone \
+		"write acknowledged after the uclk reset" $(ECO_MUTANT_WORK)
+
+# Survivor 91 of release 1.2 equals the RTL at every port under the rules of the register port
+eco-mutant-proofs: eco-sources
+	tb/proofs/handshake.sh $(ECO_SOURCES)/rtl $(ECO_MUTANT_WORK) PASS same_ports $(ECO_CASES)/reply_capture_held.patch
+
+# The comparison fails without the pause after an aborted request, on release 1.1 and on the
+# acknowledge of release 1.1
+eco-mutant-proofs-selftest: eco-sources
+	ABORT_WAIT=0 tb/proofs/handshake.sh $(ECO_SOURCES)/rtl $(PROOF_WORK)/eco/no_pause FAIL same_ports \
+		$(ECO_CASES)/reply_capture_held.patch
+	tb/proofs/handshake.sh rtl $(PROOF_WORK)/release FAIL same_ports $(ECO_CASES)/reply_capture_held.patch
+	tb/proofs/handshake.sh $(ECO_SOURCES)/rtl $(ECO_MUTANT_WORK) FAIL same_ports $(ECO_OLD_ACKNOWLEDGE)
