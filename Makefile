@@ -28,7 +28,8 @@ all: ci-flow
 # patched copy of release 1.2.
 ci: signoff-sources ci-flow signoff-early proofs proofs-selftest bench-selftest bench-four-state \
 	bench-four-state-selftest eco-signoff-sources eco-proofs eco-proofs-selftest eco-bench-selftest \
-	eco-bench-four-state eco-bench-four-state-selftest
+	eco-bench-four-state eco-bench-four-state-selftest eco-mutant-tests eco-mutant-proofs \
+	eco-mutant-proofs-selftest eco-cones-selftest
 
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
