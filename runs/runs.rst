@@ -21,8 +21,12 @@ run  commit                  stage reached               WNS uclk SS  WNS evclk 
 10   beb69cb                 release, SIGNOFF PASS       +38.6 ps     met           0    +7.1 ps FF         0         0    14,804 (58%)  006_hold_and_release.rst
 11   87798d3                 sign-off, SIGNOFF PASS      +38.2 ps     met           0    +9.7 ps FF         0         0    14,932 (59%)  007_spare_cells.rst
 12   5ac82e9                 release, SIGNOFF PASS       +38.2 ps     met           0    +9.7 ps FF         0         0    14,932 (59%)  007_spare_cells.rst
+13   bc2f4f4                 metal-only change, stopped  not run      not run       n/a  not run            n/a       n/a  14,932 (59%)  008_metal_only_change.rst
+14   941f8e7                 sign-off, SIGNOFF PASS      +38.2 ps     met           0    +9.7 ps FF         0         0    14,932 (59%)  008_metal_only_change.rst
 ===  ======================  ==========================  ===========  ============  ===  =================  ========  ===  ============  =====================
 
 From run 3 on, WNS and hold are sign-off's figures on the extracted layout with propagated
 clocks, and WNS is the worst of all clocks in functional mode. Overflow is global-route
-overflow against the real track capacity, and DRC is the sign-off deck's count.
+overflow against the real track capacity, and DRC is the sign-off deck's count. From run 13
+on the layout is release 1.1's with the metal-only change, whose global route saw only the
+seven touched nets.

@@ -15,3 +15,19 @@ dawsonite_eva,setup_slack_ns,0.038215
 dawsonite_eva,synth_cells,51363
 dawsonite_eva,timed_endpoints,62014
 dawsonite_eva,wire_length_um,544022
+dawsonite_eva_eco,bench_merged_per_kcycle,1000
+dawsonite_eva_eco,bench_workload_window_end_ns,4373
+dawsonite_eva_eco,bench_workload_window_start_ns,2048
+dawsonite_eva_eco,cell_area_um2,10063.1
+dawsonite_eva_eco,core_area_um2,25523.2
+dawsonite_eva_eco,die_area_um2,26952.5
+dawsonite_eva_eco,excepted_endpoints,2078
+dawsonite_eva_eco,exceptions,17
+dawsonite_eva_eco,hold_slack_ns,0.009679
+dawsonite_eva_eco,max_delays_ns,0.9375
+dawsonite_eva_eco,period_ns,0.9375
+dawsonite_eva_eco,power_mw,153.404
+dawsonite_eva_eco,setup_slack_ns,0.038215
+dawsonite_eva_eco,synth_cells,51319
+dawsonite_eva_eco,timed_endpoints,62014
+dawsonite_eva_eco,wire_length_um,544053
