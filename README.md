@@ -26,24 +26,22 @@ for metal-only changes, on the frozen outline and with the RTL unchanged. From a
 checkout of it, `make signoff` with the release bars (`SIGNOFF_ARGS=--release`) gave
 **SIGNOFF PASS** with 30 checks passed, `rebuilt`, `record` and `goals` among them, and
 every own check passed (run 12 in `runs/runs.rst`, record `runs/007_spare_cells.rst`).
-Every sign-off figure equals run 11's. The block is signed off in both modes at SS and FF
-with hold buffers inside their budget, and nothing is open in `signoff/pending`. What the
-release leaves open is listed under Known weaknesses below, chiefly the acceptance of the
-abstract by the cluster owner. Later commits change only documents and run records.
-
 The previous release, 1.0, is commit `beb69cb` (run 10, record
-`runs/006_hold_and_release.rst`), the same design without spare cells.
+`runs/006_hold_and_release.rst`), the same design without spare cells. Release 1.2, the
+metal-only change of the register port's acknowledge, is signed off (run 14) and not yet
+released from a clean checkout.
 
 ## Status
 
-A clean `make signoff SIGNOFF_ARGS=--record` at commit `87798d3` gave **SIGNOFF PASS**
-(run 11 in `runs/runs.rst`, 29 checks passed), and all twelve own checks passed after it.
-This is the layout of release 1.0 with 60 islands of spare cells for metal-only changes
-(`runs/007_spare_cells.rst`), on the same outline and RTL. The design is at its full size,
-`N_MATCH` = 4 with the 20 macros of the specification, and the RTL and outline are frozen as
-of commit `a0c83d7` (`runs/004_full_size_freeze.rst`). The committed hand-off views in
-`views/` were built from the layout of run 11. Acceptance of the abstract by the cluster
-owner is still ahead.
+A clean `make signoff SIGNOFF_ARGS=--record` at commit `941f8e7` gave **SIGNOFF PASS** on the
+patched layout of release 1.2 (run 14 in `runs/runs.rst`, 30 checks passed, `frozen` among
+them), and all twelve own checks passed after it (`runs/008_metal_only_change.rst`). The
+patch moved no figure of release 1.1's sign-off (run 11): every cell, the clock tree and the
+layers from V3 up are unchanged. The design is at its full size, `N_MATCH` = 4 with the 20
+macros of the specification, and the RTL and outline are frozen as of commit `a0c83d7`
+(`runs/004_full_size_freeze.rst`); release 1.2's change to the RTL is the patch in `eco/`.
+The committed hand-off views in `views/` were built from the patched layout. Acceptance of
+the abstract by the cluster owner is still ahead.
 
 | outline | value |
 |---|---|
@@ -51,7 +49,7 @@ owner is still ahead.
 | core | 196.938 x 129.600 um, 54.0% utilization at the floorplan |
 | cells | 51,363 after synthesis, 58,130 as placed without taps, 63,163 in the final layout (run 11) |
 | macros | 16 `fakeregfile_64x64`, 4 `fakeregfile_128x64` |
-| spare cells | 1,692 in 60 islands, 190.5 um2, 1.89% of the standard-cell area (run 11) |
+| spare cells | 1,692 in 60 islands, 190.5 um2, 1.89% of the standard-cell area (run 11); 2 used by release 1.2 (run 14) |
 
 The specification estimated about 50,000 cells as placed before trial synthesis. The
 measured size at the planned four matchers is about 51,000 cells after synthesis and
@@ -59,8 +57,8 @@ measured size at the planned four matchers is about 51,000 cells after synthesis
 
 ## Targets
 
-All figures are from run 11 (commit `87798d3`), and the release run 12 (commit `5ac82e9`)
-repeated every one of them. Figures on paths through the register
+All figures are from run 14 (commit `941f8e7`), the sign-off of release 1.2's patched
+layout. Each equals release 1.1's figure (runs 11 and 12). Figures on paths through the register
 files, the macro power and the IR drop rest on the macros' typical-only views and are
 estimates.
 
@@ -96,22 +94,37 @@ mutants), the flow through placement with its own checks (unconstrained endpoint
 constraints that match nothing, illegal macros, unconnected supplies), the equivalence of
 the placed netlist with the RTL, the floorplan and scan check and the supply-feed check
 with their bad-input tests, the early IR estimate, the early sign-off on the placed layout,
-the proofs in `tb/proofs` and the four-state bench, with their self-tests. It takes about 11
-minutes on 8 cores.
+the proofs in `tb/proofs` and the four-state bench, with their self-tests. It then runs the
+source checks, the bench in four states, the handshake proofs and the mutant tests on
+release 1.2's patched copy, each with its self-test on release 1.1's acknowledge, and the
+cone comparison's self-test. It takes about CI_MINUTES minutes on 8 cores.
 
 - `make place`, `make cts`, `make route`, `make eco`, `make gds`: the layout in `build/dawsonite_eva/`,
   each stage kept until the content of its inputs changes. `build/` may be a link to a
   cache folder.
-- `make signoff`: a clean rebuild to GDS and the hand-off views, the whole sign-off in both modes at SS, TT and FF,
-  then `make own-checks`. Add `SIGNOFF_ARGS=--record` after a change that moves the figures.
+- `make signoff`: a clean rebuild of release 1.1's layout, the metal-only change of release
+  1.2 on it and the hand-off views, the equivalence of the patched netlist with release 1.2's
+  RTL, the whole sign-off of the patched layout (`signoff/dawsonite_eva_eco.toml`) in both
+  modes at SS, TT and FF, then `make own-checks` on it. Add `SIGNOFF_ARGS=--record` after a
+  change that moves the figures.
+- `make eco-sources`, `make eco-synth`: the patched copy of the RTL and tests in
+  `build/dawsonite_eva/eco/src`, and its synthesis.
+- `make eco-cones`, `make eco-metal`, `make eco-gds`, `make eco-views`, `make eco-handoff`:
+  the changed cones between the base and new netlists, the metal-only change on the spares
+  (`7_eco_metal.odb`), its GDS, its hand-off views, and their copy into `views/`.
+- `make eco-equivalence`, `make eco-picture`: the patched netlist against the new RTL (and the
+  base netlist failing against it at `reg_ack`), and a picture of the patched area.
+- `make eco-base-check`: the rebuilt base DEF against the hash of release 1.1's (run 12) in
+  `eco/base_layout.sha256`.
 - `make own-checks` and `make own-checks-selftest`: the project's checks of the targets that
   sign-off does not measure (`checks/`), and each of them failing on its own bad input.
 - `make views`: the hand-off views (GDS, LEF, Liberty for each mode at SS and FF, netlist,
   SPEF and SDC) in `build/dawsonite_eva/views/`.
 - `make picture` and `make picture-routed`: the placed cells coloured by unit, and the routed
   clock trees.
-- `make handoff`: copies the abstract, the timing models and the hand-off constraints from
-  the views into `views/`, where they are committed.
+- `make handoff`: copies the abstract, the timing models and the hand-off constraints of the
+  base layout into `views/`. Since release 1.2 the committed views are the patched layout's,
+  which `make eco-handoff` copies.
 - `make ir-estimate`: the early static IR drop on the placed cells at SS.
 - `make proofs`, `make proofs-selftest` and `make bench-selftest`: the formal proofs in
   `tb/proofs`, each proof failing on its own bad input, and the bench's reset phases
@@ -119,6 +132,9 @@ minutes on 8 cores.
 - `make bench-four-state` and `make bench-four-state-selftest`: the whole bench list in the
   four-state simulator, which sign-off does not run, and the same list failing on an RTL
   fault.
+- `make eco-signoff-sources`, `make eco-proofs`, `make eco-bench-selftest`,
+  `make eco-bench-four-state` and their self-tests: the same landing checks on release 1.2's
+  patched copy. Its bench and proofs must fail on release 1.1's acknowledge.
 
 The tools that the project needs are the `signoff` command, which is the project's
 sign-off, OpenROAD, KLayout, Yosys and Verilator, and the synthesis, layout, simulation and
@@ -132,8 +148,11 @@ equivalence tools named in `tools/README.rst`, which also says which tool runs e
 - `doc/design_review.rst`: faults found in the plan, their fixes and the tests that cover them
 - `runs/`: the run table and a record of each run that decided something
 - `views/`: the committed hand-off views (abstract, spare-cell list, timing models, hand-off
-  constraints), generated by `make handoff` from the layout of run 11
-- `tb/proofs/README.rst`: the formal proofs of two surviving mutants and of the live floors
+  constraints), generated by `make eco-handoff` from the patched layout of run 14
+- `tb/proofs/README.rst`: the formal proofs of two surviving mutants, of the live floors and
+  of the register port's handshake
+- `eco/`: release 1.2's change (the RTL and test patches, the patch's gates, the base
+  layout's hash and the make include of its stages)
 
 ## Known weaknesses and what was not done
 
@@ -144,7 +163,7 @@ equivalence tools named in `tools/README.rst`, which also says which tool runs e
 - Mutants 7 and 100 survive the bench but are proved equal to the RTL at the ports for an
   rclk period of at least two uclk cycles (`tb/proofs/README.rst`). Sign-off's mutant check
   does not read those proofs and still counts them as survivors. The mutant bars are met
-  (28 of 30, 19 of 20).
+  (28 of 30, 19 of 20 in release 1.1; 28 of 30, 18 of 20 in release 1.2, with survivor 91).
 - Zero floors for a few cycles after a uclk reset cannot show at the ports, because no
   event reaches a leaf that early, so a formal check in `tb/proofs` keeps the uclk time and
   the floor live through every reset. Two bench phases reach the other reset cases: a core
@@ -161,6 +180,27 @@ equivalence tools named in `tools/README.rst`, which also says which tool runs e
   by a skew rule, which the models' setup arcs do not express (integration notes, Views).
 - About 370 hold cells sit where no scene missed by less than 20 ps; the route-stage repair
   turned existing buffers into delay cells there, and the corner they serve cannot be told.
+- Release 1.2's base is shown equal to release 1.1's layout by a hash of its DEF. A rebuild
+  that differs in any byte, on another machine for example, stops the metal-only change
+  rather than patching another layout.
+- A request that ends without `reg_ack` (a withdrawn counter read) can still be acknowledged
+  inside the block, and a new request started within two rclk cycles takes that acknowledge
+  (review row 20, in both releases). The interface specification asks the master for the
+  pause, and the held-acknowledge proof assumes it; the RTL is not changed. That proof also
+  assumes rclk at least two uclk cycles long and starts from zeros.
+- At power-on the acknowledge is cleared only through the request level, so the rclk reset
+  and rclk must run during the uclk reset, as the specification's power-on rule states.
+- `reg_ack` can rise during a uclk reset for a write whose effect the reset has cleared; the
+  master repeats its configuration after every uclk reset.
+- Sign-off's mutant draw has no mutant on release 1.2's changed line; three written by hand
+  are killed, but one of them (the acknowledge kept in reset whatever the request) only by
+  the held-acknowledge proof and the four-state bench, not by the two-state bench. The draw's
+  survivor 91 is proved equal at the ports under the pause rule, which sign-off does not read.
+- The held-request phase of release 1.2's bench judges the order of reset and execution by a
+  model of the port's latency, and accepts either order between 2 and 7 ns after `reg_req`
+  rises. It runs at one clock ratio.
+- The abstract of release 1.2 lists the supply pins in another order than release 1.1's,
+  since the patched database was read back from DEF; the pins themselves are unchanged.
 - A spare flop used by a metal-only change is not on a scan chain unless the change also
   takes its scan input from a neighbour (integration notes, Spare cells). The island pitch
   is derived from wire cost at SS; no change has yet been made with the spares.
