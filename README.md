@@ -97,7 +97,7 @@ with their bad-input tests, the early IR estimate, the early sign-off on the pla
 the proofs in `tb/proofs` and the four-state bench, with their self-tests. It then runs the
 source checks, the bench in four states, the handshake proofs and the mutant tests on
 release 1.2's patched copy, each with its self-test on release 1.1's acknowledge, and the
-cone comparison's self-test. It takes about CI_MINUTES minutes on 8 cores.
+cone comparison's self-test. It took 21 minutes on a clean clone on 8 cores.
 
 - `make place`, `make cts`, `make route`, `make eco`, `make gds`: the layout in `build/dawsonite_eva/`,
   each stage kept until the content of its inputs changes. `build/` may be a link to a
