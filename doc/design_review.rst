@@ -67,7 +67,7 @@ bench's plusargs (``test=NAME``).
        offered per 1,000 cycles and the core runs out of credits.
 19     A uclk reset after the uclk side has acknowledged a request,     high      The uclk side keeps its acknowledge through a uclk reset while  test=reset_alone (1.2
        with ``reg_req`` still high, clears the acknowledge.                       the request level is seen (release 1.2, metal-only on two       bench), handshake proofs,
-       ``reg_ack`` falls ahead of ``reg_req``, against the four-phase             spares). An executed request is not repeated, and the reset     run 14
+       ``reg_ack`` falls ahead of ``reg_req``, against the four-phase             spares). An executed request is not repeated, and the reset     runs 14 and 15
        rule, and the request executes again. A SNAPSHOT write then                clears the effect of an executed write.
        captures the counts since the reset, and a master that takes
        the fall of ``reg_ack`` as the end of its request starts the

@@ -4,8 +4,9 @@ Metal-only change and release 1.2
 
 Release 1.2 changes the register port's acknowledge on release 1.1's layout, in the metal
 layers alone, on two spare cells. Run 13 was the first clean ``make signoff`` of the change
-and stopped in the equivalence step, and run 14 is the clean ``make signoff
-SIGNOFF_ARGS=--record`` that gave SIGNOFF PASS.
+and stopped in the equivalence step, run 14 is the clean ``make signoff
+SIGNOFF_ARGS=--record`` that gave SIGNOFF PASS, and run 15 the release from a clean checkout
+with the release bars.
 
 The change
 ==========
@@ -198,3 +199,27 @@ Not applicable: ``antenna`` (the kit states no antenna rules), ``levels`` (one f
 ``--record``). Not run by ``make signoff``: the proofs, the cone self-test and the pictures,
 which CI or their own targets run.
 
+Release 1.2: run 15
+===================
+
+Release 1.2 is commit ``9e29e5a``, which adds run 14's record and documents to the design of
+``941f8e7``. From a clean checkout of it, beside the locked limits, ``make signoff
+SIGNOFF_ARGS=--release`` rebuilt release 1.1's layout, checked it against run 12's, made the
+metal-only change and its views, proved the patched netlist equal to the new RTL, ran the
+whole sign-off with the release bars, then the own checks::
+
+    eco-base-check: PASS, the rebuilt base DEF equals release 1.1's (f09e0fba726380b1993bd3ec30cf32c8e0100b7a7751407c1280b0eb1a95a59f)
+    eco-cones: PASS, only the next state of u_regs.acknowledge differs
+    eco-equivalence: the base netlist differs from the new RTL, as it must
+    PASS  lock         1 of 1 items passed
+    PASS  rebuilt      8 of 8 items passed
+    PASS  frozen       17 of 17 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS dawsonite_eva_eco: 31 passed; not applicable: antenna, levels, faults
+
+Every own check passed, and the reports of the utilization, clock-tree, irq-skew,
+timebase-skew, slvt-share, hold-buffer and abstract-timing checks equal run 14's line for
+line, since the flow repeats exactly at a fixed thread count. The checkout stayed clean (no
+file that the run rewrites, ``runs/signoff.csv`` or ``views/`` among them, changed). Nothing
+is pending. Not applicable: ``antenna``, ``levels`` and ``faults``, as in run 14.

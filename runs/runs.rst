@@ -23,6 +23,7 @@ run  commit                  stage reached               WNS uclk SS  WNS evclk 
 12   5ac82e9                 release, SIGNOFF PASS       +38.2 ps     met           0    +9.7 ps FF         0         0    14,932 (59%)  007_spare_cells.rst
 13   bc2f4f4                 metal-only change, stopped  not run      not run       n/a  not run            n/a       n/a  14,932 (59%)  008_metal_only_change.rst
 14   941f8e7                 sign-off, SIGNOFF PASS      +38.2 ps     met           0    +9.7 ps FF         0         0    14,932 (59%)  008_metal_only_change.rst
+15   9e29e5a                 release, SIGNOFF PASS       +38.2 ps     met           0    +9.7 ps FF         0         0    14,932 (59%)  008_metal_only_change.rst
 ===  ======================  ==========================  ===========  ============  ===  =================  ========  ===  ============  =====================
 
 From run 3 on, WNS and hold are sign-off's figures on the extracted layout with propagated

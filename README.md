@@ -19,17 +19,29 @@ cores 0 to 7 lie in the north band and those of cores 8 to 15 in the south band,
 four counter stores stand east of the centre. `runs/placed.png` shows the placed cells
 coloured by unit, with the spare islands as white squares.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `5ac82e9`. It is release 1.0's design with 60 islands of spare cells
-for metal-only changes, on the frozen outline and with the RTL unchanged. From a clean
-checkout of it, `make signoff` with the release bars (`SIGNOFF_ARGS=--release`) gave
-**SIGNOFF PASS** with 30 checks passed, `rebuilt`, `record` and `goals` among them, and
-every own check passed (run 12 in `runs/runs.rst`, record `runs/007_spare_cells.rst`).
-The previous release, 1.0, is commit `beb69cb` (run 10, record
-`runs/006_hold_and_release.rst`), the same design without spare cells. Release 1.2, the
-metal-only change of the register port's acknowledge, is signed off (run 14) and not yet
-released from a clean checkout.
+Release 1.2 is commit `9e29e5a`. It changes the register port in metal alone on
+release 1.1's layout: a uclk reset no longer lowers `reg_ack` while `reg_req` is high, and a
+request that the block has executed is not executed again before `reg_ack` falls. A write
+executed before a uclk reset is therefore not repeated, so the reset clears its effect, and
+`reg_ack` can rise while uclk is in reset (`doc/interface.rst`, Register port). Release 1.1
+dropped the acknowledge in such a reset and executed the request a second time.
+
+rtl/ and the flow stay as release 1.1 built them. The RTL and test change is the patch set
+in `eco/`, applied by `make eco-sources` to a copy; `make eco-metal` rebuilds release 1.1's
+layout, checks that it equals run 12's, and carries the change on two spare cells with every
+cell, the clock tree and the masks from V3 up unchanged. From a clean checkout of the release
+commit, `make signoff SIGNOFF_ARGS=--release` gave **SIGNOFF PASS** on the patched layout with
+31 checks passed, its frozen check against release 1.1's layout, `rebuilt`, `record` and
+`goals` among them, and every own check passed (run 15 in `runs/runs.rst`, record
+`runs/008_metal_only_change.rst`). Every sign-off figure equals run 14's and release 1.1's.
+What the release leaves open is listed under Known weaknesses below, chiefly the acceptance
+of the abstract by the cluster owner. Later commits change only documents and run records.
+
+The previous releases are 1.1, commit `5ac82e9` (run 12, record `runs/007_spare_cells.rst`),
+with the spare cells, and 1.0, commit `beb69cb` (run 10, record
+`runs/006_hold_and_release.rst`). Each builds from its own commit.
 
 ## Status
 
@@ -58,7 +70,8 @@ measured size at the planned four matchers is about 51,000 cells after synthesis
 ## Targets
 
 All figures are from run 14 (commit `941f8e7`), the sign-off of release 1.2's patched
-layout. Each equals release 1.1's figure (runs 11 and 12). Figures on paths through the register
+layout, and the release run 15 (commit `9e29e5a`) repeated every one of them. Each equals
+release 1.1's figure (runs 11 and 12). Figures on paths through the register
 files, the macro power and the IR drop rest on the macros' typical-only views and are
 estimates.
 
