@@ -37,7 +37,9 @@ commit, `make signoff SIGNOFF_ARGS=--release` gave **SIGNOFF PASS** on the patch
 `goals` among them, and every own check passed (run 15 in `runs/runs.rst`, record
 `runs/008_metal_only_change.rst`). Every sign-off figure equals run 14's and release 1.1's.
 What the release leaves open is listed under Known weaknesses below, chiefly the acceptance
-of the abstract by the cluster owner. Later commits change only documents and run records.
+of the abstract by the cluster owner. Later commits change documents and run records, and
+one (`f349363`) names the synthesis stage as a prerequisite of the cone comparison, which
+changes no stage or result.
 
 The previous releases are 1.1, commit `5ac82e9` (run 12, record `runs/007_spare_cells.rst`),
 with the spare cells, and 1.0, commit `beb69cb` (run 10, record
