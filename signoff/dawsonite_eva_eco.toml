@@ -17,6 +17,15 @@ synth = "$build/eco/1_synth.v"
 def = "$build/7_eco_metal.def"
 gds = "$build/7_eco_metal.gds"
 
+# The 1,066 MHz grade: uclk at 937.5 ps
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 # METAL-ONLY CHANGE
 # The patched layout keeps every cell of release 1.1 in its place, its pins, outline and clock
 # tree, and every layer that the patch's routing does not use.
