@@ -2,11 +2,24 @@ DESIGN = dawsonite_eva
 
 include tools/tools.mk
 
+# GRADE=1200 builds the 1,200 MHz grade: release 1.2's RTL, the patched copy that make
+# grade-sources writes, laid out for uclk at 833.333 ps in a build folder of its own. Without it
+# the stages build release 1.1's layout of the 1,066 MHz grade.
+GRADE ?= 1066
+ifeq ($(GRADE),1066)
 BUILD = build/$(DESIGN)
+RTL = $(sort $(wildcard rtl/*.v))
+else ifeq ($(GRADE),1200)
+BUILD = build/$(DESIGN)_1200
+GRADE_SOURCES = $(BUILD)/src
+RTL = $(addprefix $(GRADE_SOURCES)/,$(sort $(wildcard rtl/*.v)))
+export UCLK_GRADE = 1200
+else
+$(error GRADE is 1066 or 1200)
+endif
 REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 
-RTL = $(sort $(wildcard rtl/*.v))
 SDC_FILES = constraints/func.sdc constraints/flow.sdc constraints/shift.sdc constraints/flow_shift.sdc
 FLOW_SDC = constraints/flow.sdc
 KIT_SCRIPTS = flow/kit.tcl
@@ -146,23 +159,27 @@ views: gds
 # hand-off constraints.
 HANDOFF_VIEWS = dawsonite_eva.lef dawsonite_eva_spares.tsv $(foreach mode,$(MODES),dawsonite_eva_$(mode).sdc \
 	$(foreach corner,$(CORNERS),dawsonite_eva_$(mode)_$(corner).lib))
+HANDOFF_FOLDER = views
 handoff: views
-	mkdir -p views && cp $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) views/
+	mkdir -p $(HANDOFF_FOLDER) && cp $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) $(HANDOFF_FOLDER)/
 
 # Sign-off rebuilds every stage from the sources, release 1.1's layout and the metal-only change
 # of release 1.2 on it, runs the sign-off command on the patched layout in both modes and at both
-# corners, and then the project's own checks on it. Their failures count too.
+# corners, and then the project's own checks on it. The 1,200 MHz grade follows, from a build of
+# its own. Their failures count too.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 -include checks/checks.mk
 include tb/proofs/proofs.mk
 include eco/eco.mk
+include grade/grade.mk
 signoff: build-folder
 	$(MAKE) clean
 	$(MAKE) eco-views eco-synth eco-equivalence
 	status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_eco || status=1; \
 	if [ -f checks/checks.mk ]; then $(MAKE) own-checks $(ECO_CHECK_INPUTS) || status=1; fi; \
+	$(MAKE) grade-signoff || status=1; \
 	exit $$status
 
 # Supply feeds of the sign-off configuration, from the floorplan's M9 straps and the pad rule.
@@ -215,7 +232,7 @@ check-floorplan-selftest: place
 # The placed netlist against the RTL, scan held off.
 equivalence: place
 	$(call stage,equivalence,$(RTL) $(BUILD)/3_place.v,$(BUILD)/equivalence/equivalence.log,\
-		$(call EQUIVALENCE,$(realpath build)/$(DESIGN)/equivalence,$(BUILD)/3_place.v,$(BUILD)/1_synth_stages,$(RTL)))
+		$(call EQUIVALENCE,$(realpath build)/$(notdir $(BUILD))/equivalence,$(BUILD)/3_place.v,$(BUILD)/1_synth_stages,$(RTL)))
 	@tail -1 $(BUILD)/equivalence/equivalence.log
 
 # Pictures of the placed cells by unit and of the routed clock trees, supply wiring hidden.
