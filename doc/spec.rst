@@ -824,3 +824,183 @@ Release 1.2 used ``spare_c3r3_inv_3`` (INVx2) and ``spare_c3r3_oai21_0``
 (OAI21x1) of the island beside the register port, about 10 um from the
 acknowledge register. The other 1,690 spares remain, among them the AOI21
 and the three other inverters of that island.
+
+1,200 MHz grade
+===============
+
+The 1,200 MHz grade runs uclk at 833.333 ps, one eighth of the LPDDR5X-9600
+transfer rate. It is release 1.2's RTL (``rtl/`` with the patch set in
+``eco/``, unchanged) laid out again in the same outline of 201.258 x
+133.920 um, with every pin at its release 1.2 place, so that the cluster can
+take either grade into one slot. Its hand-off views carry the same cell name
+and are kept in ``views/1200/``.
+
+The grade has constraints, a build and a sign-off configuration of its own.
+The constraints are the same files (``constraints/func.sdc`` and
+``constraints/handoff_func.sdc``), which take the grade's period, setup
+uncertainty and crossing bounds when ``UCLK_GRADE`` is 1200. The flow runs as
+``make GRADE=1200 <stage>`` (or ``make grade-<stage>``) into
+``build/dawsonite_eva_1200``, sign-off reads
+``signoff/dawsonite_eva_1200.toml``, and the project's own checks hold the
+same limits on the grade's layout. The speed must come from the
+implementation, that is from the cells' threshold voltage, sizing after
+placement, the placement of macros and cells, and useful skew within the
+clock tree targets, and not from a larger netlist.
+
+Clocks and limits
+-----------------
+
+Only uclk changes. The other clocks, the hold uncertainty of 8 ps and the
+derates stay as in Clocks and modes.
+
+==============================  ===========  ===============
+figure                          release 1.2  1,200 MHz grade
+==============================  ===========  ===============
+uclk period                     937.5 ps     833.333 ps
+uclk setup uncertainty          28.1 ps      25 ps
+crossing bound (maximum delay)  937.5 ps     833.333 ps
+power of each 64x64 macro       1.2 mW       1.35 mW
+power of each 128x64 macro      1.8 mW       2.025 mW
+==============================  ===========  ===============
+
+The setup uncertainty is 3% of the period, rounded up to the whole
+picosecond. The macro power is release 1.2's scaled by 1,200/1,066.7 on both
+ports, 29.7 mW in all, which overstates the queues because their write side
+stays on evclk. The other limits are unchanged: a static IR drop of at most
+3% on each rail, signals no higher than M7 with M8 and M9 for the supply, and
+a die of at most 26,953 um2. The bench runs at the grade's clock
+(``+period_ns=0.833333``) and must still merge one event per uclk cycle with
+every queue full (``bench_merged_per_kcycle`` at least 1000).
+
+Trigger port budget
+-------------------
+
+The trigger interface keeps 610 ps of input and output delay and the 50 ps
+minimum input delay, 73.2% of the new period, because the distributor's
+distance across the cluster does not change with the clock. Counted as in
+Port timing, with the run 6 clock figures, the outputs at SS keep:
+
+.. code-block:: text
+
+     833.3 ps  uclk period
+   - 610.0 ps  chip's share
+   -  25.0 ps  setup uncertainty
+   -  24.2 ps  derate on the clock paths, 10% of the 242 ps mean insertion delay
+   -  11.7 ps  launch register 11.1 ps after the mean, derated
+   = 162.4 ps  clock-to-Q, port buffer and wire, derated by 5%
+     155 ps    the same before the derate (162.4 / 1.05 = 154.7)
+
+That is 96 ps less than the 251 ps at 1,066 MHz. The ``trig_ack`` inputs
+have the same 162.4 ps (155 ps before the derate) from the pin to the
+register, setup time included. In release 1.2's layout the data fit, with
+126 to 146 ps from clock pin to output and 151 ps from input pin with setup,
+but the clock terms of ``trig_record`` (39.7 ps) and the acknowledge
+registers (53.1 ps) exceed the 35.9 ps that the budget leaves for derate and
+offset (Path classes). For the grade we plan:
+
+- The port registers (``u_trigger.trig_irq``, ``trig_record`` and
+  ``trig_record_valid``) and the acknowledge capture registers
+  (``u_trigger.ack``) are placed at the east edge, level with their pins.
+- The cells between them and the pins are SLVT, the port buffers included.
+- Their clock arrivals are held within the budget's offset of the mean. The
+  16 interrupt registers already share one leaf buffer.
+
+The ingress and register port budgets do not change, as their clocks do not.
+
+Path classes
+------------
+
+We measured the uclk paths of release 1.2's routed layout (runs 14 and 15,
+which are equal) in the flow's own timing session at SS, with the 1,066 MHz
+constraints, propagated clocks and the layout's parasitics. These are the
+flow's figures, not sign-off's, whose extraction reads the worst uclk setup
+slack as +38.2 ps where the flow reads +27.6 ps. At 833.333 ps with 25 ps of
+uncertainty every path loses 101.0 ps (104.2 ps of period less the 3.1 ps by
+which the uncertainty falls), so the 226 endpoints under 101 ps fail unless
+they are made faster.
+
+The table gives the failing endpoints of each class, its worst slack at
+1,066 MHz and that less 101.0 ps at 1,200 MHz, and the clock term of the
+worst path, in ps. The clock term is the launch arrival, taken late, less the
+capture arrival, taken early, less the pessimism removed on their common
+tree. Levels are the logic cells after the launching register or macro, hold
+buffers aside, and the LVT figure is the delay of the LVT cells among them.
+
+===================  ====  =====  ======  =====  ==========================================================
+class                ends  1,066  1,200   clock  worst path at 1,066 MHz
+===================  ====  =====  ======  =====  ==========================================================
+M2 difference        24    27.6   -73.4   18.0   ``m1_last`` to ``m2_addr``, 20 levels, 17 LVT (668 ps), an
+                                                 FAx1 of 104 ps at fan-out 6. ``m2_pair`` has seven LVT MAJx2.
+ageing sweep         68    41.8   -59.2   6.7    ``age_index`` decode at fan-out 13, six FAx1 in the compare
+                                                 into ``entry_valid``, 27 levels, 11 LVT (402 ps).
+time base            2     43.6   -57.4   14.5   Gray-to-binary into ``uclk_time``, 21 XOR and XNOR levels,
+                                                 all LVT (768 ps).
+counter update       59    45.9   -55.1   0.5    macro read 240 ps, increment and forward into ``wdata_in``,
+                                                 14 levels, 9 LVT (323 ps), 63 ps hold buffer at the pin.
+register port        6     50.8   -50.2   17.0   ``merged_count`` increment, 25 AND and OR levels, 13 LVT
+                                                 (362 ps). ``reply`` at 94.6 ps.
+merge tree           22    54.8   -46.2   25.0   ``first_item`` compare, 24 levels, 7 LVT (260 ps), select net
+                                                 through BUFx6f at fan-out 19 and 42 (96 ps), 48 ps of hold
+                                                 buffers. ``root_packet`` at 67.5, ``accept`` at 94.7 ps.
+floor stamp          14    60.4   -40.6   -1.2   ``uclk_time`` less horizon, 98 ps clock-to-Q at 7.3 fF, 16
+                                                 FAx1 (14 SLVT), 6 LVT (215 ps), 46 ps of hold buffers.
+threshold test       2     69.7   -31.3   21.3   macro read 240 ps, compare into ``m4_below``, 13 levels,
+                                                 all LVT (549 ps) at about 50 ps each.
+queue heads          24    91.7   -9.3    34.1   compare of a node's two queues into ``head0`` to ``head3``,
+                                                 fan-outs up to 64 behind rebuffers, 13 LVT (385 ps).
+trigger acknowledge  5     95.2   -5.8    53.1   ``trig_ack`` to ``u_trigger.ack`` 136 ps, of which 83 ps are
+                                                 hold buffers for shift mode.
+trigger outputs      0     113.4  12.4    39.7   ``trig_record`` to its pin 146 ps, all LVT. ``trig_irq``
+                                                 139.6 ps with a clock term of 17.1 ps.
+===================  ====  =====  ======  =====  ==========================================================
+
+The merge tree's ``second_item``, ``first_valid`` and node ``floor_stamp``
+(104.2 to 109.7 ps) keep 3 to 9 ps, and the trigger outputs pass only if the
+port budget holds. The plan is given by cause below. Its gains are
+expectations, and the grade's runs measure every class again.
+
+- SLVT. A cell swapped from LVT to SLVT keeps its footprint, so the swap is
+  made after placement and moves nothing. At SS we expect it to take roughly
+  a fifth off a cell's delay, which on the worst paths would be 134 ps for
+  the M2 difference, 154 ps for the time base, 110 ps for the threshold test,
+  80 ps for the ageing sweep and 65 ps for the counter update. The merge tree
+  (52 ps against 46 ps), the root registers (45 against 34) and the floor
+  stamp (43 against 41) are mostly SLVT already and need the causes below.
+- Sizing after placement, for the select nets behind rebuffers at fan-outs
+  of 19 to 64, launching flops that drive 7 to 15 fF (``root_stamp``
+  108 ps, ``uclk_time`` 98 ps, ``command_addr`` 122 ps) and the 104 ps FAx1.
+- Placement. The counter update and the threshold test start at the counter
+  macro's read data and are placed by its pins on the west side.
+- Useful skew. A later capture clock, inside the 80 ps skew target, gives its
+  endpoints time that the paths starting there lose. It helps only where
+  those have slack left, and never within one register group, as in the
+  counter update, the merge nodes' winner-to-refill loop and the merged-event
+  counter. The queue heads' 34.1 ps is mostly skew between two queues of one
+  node, to be reduced rather than used.
+
+SLVT share
+----------
+
+At most 32% of the cells may be SLVT, about 18,500 of the 58,000 placed
+cells. The grade keeps the flops and the clock tree as they are, with the
+tree buffers SLVT and the flops in their release 1.2 flavours, mostly LVT.
+SLVT goes first to the cells of the failing classes, after placement and in
+order of slack, and the share check counts it on every run.
+
+Hold at FF
+----------
+
+Hold repair keeps the budget of Hold budget, delay cells and buffers under
+10% of the standard-cell area with the same split by source. The grade's hold
+report in ``views/1200/`` also splits them by clock domain and macro. SLVT
+cells speed the short paths as well, and the counter update, the merge tree
+and the floor stamp already end in hold buffers where a short path meets the
+long one, so we watch the hold budget in every run of the grade.
+
+Size
+----
+
+The grade is synthesized for its own clock. A first synthesis at 833.333 ps
+gave 52,084 cells and 12,705 um2, against 51,383 cells and 12,616 um2 at
+937.5 ps, 0.7% more area. The floorplan check holds the utilization at
+release 1.1's 54% within 2 points, so speed cannot be bought with area.
