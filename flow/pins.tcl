@@ -6,6 +6,50 @@ set block [ord::get_db_block]
 proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
 proc ports {pattern} { lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }] }
 
+# PINS OF THE LAYOUT IN THE SAME SLOT
+# A grade that must fill another layout's slot takes every signal pin from that layout's abstract
+# (PIN_ABSTRACT), at the same place, on the same layer and at the same size, and checks each.
+if {[info exists ::env(PIN_ABSTRACT)]} {
+    set handle [open $::env(PIN_ABSTRACT)]
+    set pin ""
+    set shapes {}
+    foreach line [split [read $handle] \n] {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            PIN { set pin [lindex $words 1] }
+            USE { if {[lindex $words 1] ne "SIGNAL"} { set pin "" } }
+            LAYER { set layer [lindex $words 1] }
+            RECT { if {$pin ne ""} { dict lappend shapes $pin [list $layer {*}[lrange $words 1 4]] } }
+            END { if {[lindex $words 1] eq $pin} { set pin "" } }
+        }
+    }
+    close $handle
+    if {[dict size $shapes] == 0} { error "Pins: no signal pins in $::env(PIN_ABSTRACT)" }
+    dict for {name rects} $shapes {
+        if {[llength $rects] != 1} { error "Pins: $name has [llength $rects] shapes in $::env(PIN_ABSTRACT)" }
+        lassign [lindex $rects 0] layer x1 y1 x2 y2
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    }
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![dict exists $shapes $name]} { error "Pins: $name is not in $::env(PIN_ABSTRACT)" }
+        lassign [lindex [dict get $shapes $name] 0] layer x1 y1 x2 y2
+        set boxes [lmap pin [$bterm getBPins] { lmap box [$pin getBoxes] {
+            list [[$box getTechLayer] getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+        } }]
+        set placed [lindex $boxes 0 0]
+        if {[llength [concat {*}$boxes]] != 1 || [lindex $placed 0] ne $layer ||
+                [expr {max(abs([lindex $placed 1] - $x1), abs([lindex $placed 2] - $y1), abs([lindex $placed 3] - $x2),
+                abs([lindex $placed 4] - $y2))}] > 0.0005} {
+            error "Pins: $name placed at $boxes, not at $layer $x1 $y1 $x2 $y2"
+        }
+    }
+    write_db $results/2_3_pins.odb
+    exit
+}
+
 set die [$block getDieArea]
 set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
