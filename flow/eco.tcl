@@ -38,6 +38,15 @@ dict for {scene figures} $before {
 set setup_worst [worst_slack max]
 set hold_worst [worst_slack min]
 set repair [expr {$limit_violations > 0 || $setup_worst < $setup_margin || $hold_worst < $hold_margin}]
+
+# Nets that the route stage left with markers lose their wires and are routed again here, with
+# the marker's place blocked on its layer, because the same guides give the same crowded spot.
+set marker_nets [route_marker_nets $reports/5_2_route_drc.rpt]
+set marker_boxes [route_marker_boxes $reports/5_2_route_drc.rpt]
+if {[llength $marker_nets]} {
+    puts "ECO: [llength $marker_nets] nets with router markers: $marker_nets"
+    set repair 1
+}
 puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps, %d limit violations" \
     $setup_worst $hold_worst $limit_violations]
 
@@ -126,6 +135,9 @@ if {$repair} {
             dict set rewire $name 1
         }
     }
+    foreach name $marker_nets {
+        dict set rewire $name 1
+    }
     foreach name $changed_cells {
         foreach iterm [[$block findInst $name] getITerms] {
             set net [$iterm getNet]
@@ -137,6 +149,14 @@ if {$repair} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     puts "ECO: [llength $changes] cells changed, [dict size $rewire] nets to route again"
+    set marker_blockages {}
+    foreach box $marker_boxes {
+        lassign $box layer x1 y1 x2 y2
+        set units [$block getDbUnitsPerMicron]
+        lappend marker_blockages [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
+            [expr {round(($x1 - 0.05) * $units)}] [expr {round(($y1 - 0.05) * $units)}] \
+            [expr {round(($x2 + 0.05) * $units)}] [expr {round(($y2 + 0.05) * $units)}]]
+    }
     global_route -end_incremental
 
     # PIN ACCESS
@@ -186,7 +206,7 @@ if {$repair} {
     }
     if {$markers eq ""} { error "ECO: the detailed route did not finish" }
 
-    foreach blockage $pin_blockages {
+    foreach blockage [concat $pin_blockages $marker_blockages] {
         odb::dbObstruction_destroy $blockage
     }
 

@@ -106,3 +106,29 @@ proc route_markers {report} {
     close $file
     return $count
 }
+
+# Nets named by the markers of a router report
+proc route_marker_nets {report} {
+    if {![file exists $report]} { error "ECO: the router wrote no report $report" }
+    set file [open $report]
+    set nets {}
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $sources] { lappend nets $name }
+        }
+    }
+    close $file
+    lsort -unique $nets
+}
+
+# Marker boxes of a router report, as lists of layer and corners in um
+proc route_marker_boxes {report} {
+    set file [open $report]
+    set boxes {}
+    foreach {match x1 y1 x2 y2 layer} [regexp -all -inline -line \
+            {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} [read $file]] {
+        lappend boxes [list $layer $x1 $y1 $x2 $y2]
+    }
+    close $file
+    return $boxes
+}
