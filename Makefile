@@ -14,9 +14,12 @@ BUILD = build/$(DESIGN)_1200
 GRADE_SOURCES = $(BUILD)/src
 RTL = $(addprefix $(GRADE_SOURCES)/,$(sort $(wildcard rtl/*.v)))
 export UCLK_GRADE = 1200
+# Every signal pin stands where release 1.2's abstract has it.
+export PIN_ABSTRACT = views/$(DESIGN).lef
 else
 $(error GRADE is 1066 or 1200)
 endif
+export LIMITS = signoff/$(DESIGN)$(if $(filter 1200,$(GRADE)),_1200).limits.toml
 REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 
@@ -37,12 +40,41 @@ all: ci-flow
 
 # Landing checks: the sign-off checks that need only the sources, the flow through placement,
 # equivalence, the floorplan and feed checks, the early sign-off on the placed layout, the
-# proofs and the four-state bench with their self-tests, for release 1.1's sources and for the
-# patched copy of release 1.2.
-ci: signoff-sources ci-flow signoff-early proofs proofs-selftest bench-selftest bench-four-state \
-	bench-four-state-selftest eco-signoff-sources eco-proofs eco-proofs-selftest eco-bench-selftest \
-	eco-bench-four-state eco-bench-four-state-selftest eco-mutant-tests eco-mutant-proofs \
-	eco-mutant-proofs-selftest eco-cones-selftest
+# proofs and the four-state bench with their self-tests, for release 1.1's sources, the patched
+# copy of release 1.2 and the 1,200 MHz grade. They run in six lanes side by side, each lane one
+# make after another, and every lane's log is printed once all have ended.
+CI_LANES = release-sources eco-sources grade-sources release-flow grade-flow proofs
+CI_LOGS = build/ci
+CI_SIGNOFF_JOBS = 4
+.PHONY: $(addprefix ci-,$(CI_LANES))
+ci-release-sources: signoff-sources
+ci-eco-sources: eco-signoff-sources
+ci-grade-sources: grade-signoff-sources
+ci-release-flow: ci-flow check-base-place check-base-place-selftest signoff-early eco-cones-selftest
+ci-grade-flow: grade-place grade-check-floorplan grade-check-floorplan-selftest grade-ir-estimate grade-equivalence \
+	grade-signoff-early
+ci-proofs: proofs proofs-selftest bench-selftest bench-four-state bench-four-state-selftest eco-proofs \
+	eco-proofs-selftest eco-bench-selftest eco-bench-four-state eco-bench-four-state-selftest eco-mutant-tests \
+	eco-mutant-proofs eco-mutant-proofs-selftest check-grade-abstract check-grade-abstract-selftest
+
+ci: build-folder
+	$(MAKE) --no-print-directory eco-sources grade-sources
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); start=$$(date +%s); pids=""; \
+	for lane in $(CI_LANES); do \
+		( lane_start=$$(date +%s); \
+		  $(MAKE) --no-print-directory SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-$$lane > $(CI_LOGS)/$$lane.log 2>&1; \
+		  status=$$?; echo "lane $$lane: exit $$status after $$(( $$(date +%s) - lane_start )) s" >> $(CI_LOGS)/$$lane.log; \
+		  exit $$status ) & pids="$$pids $$!"; \
+	done; \
+	failed=""; index=1; \
+	for pid in $$pids; do \
+		lane=$$(echo $(CI_LANES) | cut -d' ' -f$$index); index=$$((index + 1)); \
+		wait $$pid || failed="$$failed $$lane"; \
+	done; \
+	for lane in $(CI_LANES); do echo "=== lane $$lane"; cat $(CI_LOGS)/$$lane.log; done; \
+	for lane in $(CI_LANES); do tail -1 $(CI_LOGS)/$$lane.log; done; \
+	echo "landing checks: $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "landing checks failed in:$$failed"; exit 1; fi
 
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
@@ -84,7 +116,7 @@ synth: build-folder
 	@grep -h "^cells\|^registers\|^area" $(BUILD)/1_synth_results.rpt | tr '\n' ' '; echo
 
 floorplan: synth
-	$(call stage,floorplan,$(BUILD)/1_synth.v $(KIT_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl $(SDC_FILES),\
+	$(call stage,floorplan,$(BUILD)/1_synth.v $(KIT_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl $(SDC_FILES) $(PIN_ABSTRACT),\
 		$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def,\
 		NETLIST=$(BUILD)/1_synth.v $(call LAYOUT,flow/floorplan.tcl,$(LOGS)/2_1_floorplan.log) && \
 		$(call LAYOUT,flow/scan_swap.tcl,$(LOGS)/2_2_scan_swap.log) && \
@@ -201,27 +233,27 @@ check-feeds-selftest: floorplan
 # Early static IR drop at the slow corner on the placed cells, fed at the sign-off feeds.
 ir-estimate: place
 	$(call stage,ir_estimate,$(BUILD)/3_place.odb $(KIT_SCRIPTS) flow/ir_estimate.tcl $(FLOW_SDC) \
-		signoff/$(DESIGN).feeds.toml signoff/$(DESIGN).limits.toml,\
+		signoff/$(DESIGN).feeds.toml $(LIMITS),\
 		$(REPORTS)/2_5_ir_estimate.rpt,\
 		$(call LAYOUT,flow/ir_estimate.tcl,$(LOGS)/2_5_ir_estimate.log))
 	@cat $(REPORTS)/2_5_ir_estimate.rpt
 
 check-floorplan: place
-	python3 flow/check_floorplan.py --limits signoff/$(DESIGN).limits.toml \
+	python3 flow/check_floorplan.py --limits $(LIMITS) \
 		--floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_place.def \
 		--place-script flow/place.tcl --report $(REPORTS)/check_floorplan.rpt
 
 # The floorplan check must fail on a place script that routes signals on M8, and on a spare
 # gate whose output drives a net.
 check-floorplan-selftest: place
-	@if python3 flow/check_floorplan.py --limits signoff/$(DESIGN).limits.toml \
+	@if python3 flow/check_floorplan.py --limits $(LIMITS) \
 		--floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_place.def \
 		--place-script tests/cases/place_signals_to_m8.tcl > $(REPORTS)/check_floorplan_selftest.rpt; then \
 		echo "check-floorplan passed a place script with signals on M8"; exit 1; \
 	fi
 	@grep -q "^FAIL signal routing layers M2-M8" $(REPORTS)/check_floorplan_selftest.rpt
 	@sed -f tests/cases/spares/spare_output_loaded.sed $(BUILD)/3_place.def > $(REPORTS)/check_floorplan_spare_output.def
-	@if python3 flow/check_floorplan.py --limits signoff/$(DESIGN).limits.toml \
+	@if python3 flow/check_floorplan.py --limits $(LIMITS) \
 		--floorplan $(BUILD)/2_floorplan.def --placed $(REPORTS)/check_floorplan_spare_output.def \
 		--place-script flow/place.tcl >> $(REPORTS)/check_floorplan_selftest.rpt; then \
 		echo "check-floorplan passed a spare gate whose output drives a net"; exit 1; \

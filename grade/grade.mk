@@ -14,17 +14,13 @@ endif
 # bench runs are at the grade's period.
 grade-sources: build-folder
 ifeq ($(GRADE),1200)
-	rm -rf $(GRADE_SOURCES) && mkdir -p $(GRADE_SOURCES)
-	cp -R rtl tb model design.json $(GRADE_SOURCES)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(GRADE_SOURCES) < $$patch || exit 1; done
-	python3 grade/design_copy.py --design $(GRADE_SOURCES)/design.json --root $(GRADE_SOURCES) \
-		--uclk-ns $(GRADE_UCLK_NS) --out $(BUILD)/design.json
+	$(call patched_copy,$(GRADE_SOURCES),$(BUILD)/design.json,--uclk-ns $(GRADE_UCLK_NS))
 else
 	@$(GRADE_MAKE) grade-sources
 endif
 
 # Stages of the grade's flow: make grade-place, grade-route and so on
-GRADE_STAGES = synth floorplan place cts route eco finish gds views handoff equivalence check-floorplan \
+GRADE_STAGES = synth floorplan place cts route eco finish gds views equivalence check-floorplan \
 	check-floorplan-selftest ir-estimate picture picture-routed
 $(foreach stage,$(GRADE_STAGES),$(eval .PHONY: grade-$(stage))$(eval grade-$(stage): ; @$$(GRADE_MAKE) $(stage)))
 
@@ -101,11 +97,15 @@ grade-final-equivalence: grade-finish
 		$(GRADE_BUILD)/1_synth_stages,$(addprefix $(GRADE_BUILD)/src/,$(sort $(wildcard rtl/*.v))))
 	@tail -1 $(GRADE_BUILD)/final_equivalence/equivalence.log
 
-# The project's own checks on the grade's layout, RTL and tests, with the grade's constraints
+# The project's own checks on the grade's layout, RTL and tests, with the grade's constraints,
+# and the comparison of its abstract with release 1.2's
 GRADE_CHECK_INPUTS = CHECK_BUILD=$(GRADE_BUILD) CHECKS_OUT=build/checks_1200 \
 	CHECK_RTL='$(addprefix $(GRADE_BUILD)/src/,$(sort $(wildcard rtl/*.v)))' CHECK_TESTS=$(GRADE_BUILD)/src/tb
 grade-own-checks: grade-views
-	UCLK_GRADE=1200 $(MAKE) --no-print-directory own-checks $(GRADE_CHECK_INPUTS)
+	status=0; \
+	UCLK_GRADE=1200 $(MAKE) --no-print-directory own-checks $(GRADE_CHECK_INPUTS) || status=1; \
+	$(MAKE) --no-print-directory check-abstract-match || status=1; \
+	exit $$status
 
 # Sign-off of the grade: the layout, views and equivalence from the sources, then the sign-off
 # command and the project's own checks
@@ -116,3 +116,53 @@ grade-signoff: build-folder
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_1200 || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	exit $$status
+
+# SAME SLOT
+# Either grade fills release 1.2's slot, so the grade's abstract must equal release 1.2's
+# committed one in its outline and pins. The caller builds the grade's views first.
+ABSTRACT_REFERENCE ?= views/$(DESIGN).lef
+ABSTRACT_CANDIDATE ?= $(GRADE_BUILD)/views/$(DESIGN).lef
+ABSTRACT_MATCH_OUT = build/checks_1200
+ABSTRACT_MATCH_SELFTEST = $(ABSTRACT_MATCH_OUT)/selftest/abstract-match
+ABSTRACT_MATCH = python3 checks/abstract_match.py
+
+.PHONY: check-abstract-match check-abstract-match-selftest
+
+# A run that ends without a verdict, a crash among them, could not run.
+check-abstract-match: build-folder
+	@mkdir -p $(ABSTRACT_MATCH_OUT); status=0; \
+	$(ABSTRACT_MATCH) --reference $(ABSTRACT_REFERENCE) --candidate $(ABSTRACT_CANDIDATE) \
+		> $(ABSTRACT_MATCH_OUT)/abstract-match.rpt 2>&1 || status=1; \
+	if [ $$status -ne 0 ] && ! tail -1 $(ABSTRACT_MATCH_OUT)/abstract-match.rpt | grep -q "^abstract-match: FAIL"; then \
+		echo "abstract-match: FAIL, could not run: the script ended without a verdict" >> $(ABSTRACT_MATCH_OUT)/abstract-match.rpt; \
+	fi; \
+	cat $(ABSTRACT_MATCH_OUT)/abstract-match.rpt; exit $$status
+
+# $(call abstract_match_case,NAME,EXPECTED_MISS,COMMAND)
+define abstract_match_case
+	$(3)
+	@if cmp -s $(ABSTRACT_MATCH_SELFTEST)/$(1).lef $(ABSTRACT_CANDIDATE); then echo "check-abstract-match-selftest: the $(1) case changed nothing"; exit 1; fi
+	@if $(ABSTRACT_MATCH) --reference $(ABSTRACT_CANDIDATE) --candidate $(ABSTRACT_MATCH_SELFTEST)/$(1).lef \
+		> $(ABSTRACT_MATCH_SELFTEST)/$(1).rpt 2>&1; then echo "check-abstract-match passed the $(1) case"; exit 1; fi
+	@grep -q "^abstract-match: FAIL, missed$$" $(ABSTRACT_MATCH_SELFTEST)/$(1).rpt && grep -q '$(2)' $(ABSTRACT_MATCH_SELFTEST)/$(1).rpt \
+		|| { echo "check-abstract-match-selftest: no '$(2)' on the $(1) case (see $(ABSTRACT_MATCH_SELFTEST)/$(1).rpt)"; exit 1; }
+endef
+
+# The check must miss trig_irq[0] moved by 0.1 um and a grown outline, and must pass the
+# candidate against itself.
+check-abstract-match-selftest: build-folder
+	@test -f $(ABSTRACT_CANDIDATE) || { echo "check-abstract-match-selftest: no $(ABSTRACT_CANDIDATE)"; exit 1; }
+	@rm -rf $(ABSTRACT_MATCH_SELFTEST); mkdir -p $(ABSTRACT_MATCH_SELFTEST)
+	$(call abstract_match_case,moved_pin,^MISS pin trig_irq\[0\]: M4 rect .* in candidate only$$,\
+		python3 tests/cases/grade/moved_pin.py $(ABSTRACT_CANDIDATE) $(ABSTRACT_MATCH_SELFTEST)/moved_pin.lef)
+	$(call abstract_match_case,grown_outline,^MISS macro: SIZE .* in candidate$$,\
+		sed -f tests/cases/grade/grown_outline.sed $(ABSTRACT_CANDIDATE) > $(ABSTRACT_MATCH_SELFTEST)/grown_outline.lef)
+	@$(ABSTRACT_MATCH) --reference $(ABSTRACT_CANDIDATE) --candidate $(ABSTRACT_CANDIDATE) > $(ABSTRACT_MATCH_SELFTEST)/itself.rpt 2>&1 \
+		|| { echo "check-abstract-match failed the candidate against itself (see $(ABSTRACT_MATCH_SELFTEST)/itself.rpt)"; exit 1; }
+	@echo "check-abstract-match: fails on a moved pin and a grown outline, as it must"
+
+# The committed abstracts of the two grades, for the landing checks
+.PHONY: check-grade-abstract check-grade-abstract-selftest
+check-grade-abstract check-grade-abstract-selftest: ABSTRACT_CANDIDATE = $(GRADE_HANDOFF)/$(DESIGN).lef
+check-grade-abstract: check-abstract-match
+check-grade-abstract-selftest: check-abstract-match-selftest
