@@ -5,7 +5,8 @@ Dawsonite-EVA plan review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and again later from the plan alone. Row 18 was found by the bench and reviewed
 the same way, because its fix changes the merge tree. Row 19 is the register port's change of
-release 1.2, and row 20 was found by its handshake proof. Each row is
+release 1.2, and row 20 was found by its handshake proof. Rows 21 to 25 come from the review of
+the 1,200 MHz grade's plan, before its first run. Each row is
 a case that failed the plan as it stood, the fix that the specification now
 carries, and the bench run or layout check that covers it. Run names are the
 bench's plusargs (``test=NAME``).
@@ -77,6 +78,23 @@ bench's plusargs (``test=NAME``).
        is still in the rclk synchronizer when a new request starts,               since the fix would need more than a metal-only change.         pause)
        which takes it: ``reg_ack`` rises before the new request has
        executed and falls with ``reg_req`` high.
+21     The trigger budget set at 65% of the 833.3 ps period, 541.7 ps,  high      The grade keeps 610 ps input and output delay with the 50 ps    sign-off slack and port
+       leaves the cluster 68 ps short on every trigger output and on              minimum (73.2% of the period). The block's share of about 155   skew, runs 16 and 17
+       ``trig_ack``, because the distributor's distance across the                ps is derived in the specification (1,200 MHz grade, Trigger
+       cluster does not shrink with the clock.                                    port budget).
+22     Nothing bounds the grade's size. A netlist synthesized 6%        medium    The grade is held at release 1.1's 54% by the same floorplan    check-floorplan in the
+       larger either fails the floorplan check (54% within 2 points)              check. Speed comes from threshold voltage and sizing after      grade's CI lane, runs 16
+       or loosens a check that release 1.1 shares.                                placement.                                                      and 17
+23     The landing checks already take 21 minutes one after another,    medium    Each step was timed on a clean clone, and the checks run in     CI on a clean clone
+       and the grade's flow, early sign-off and equivalence add about             six lanes side by side, with the grade's coverage and mutants   (README, Using the
+       8 minutes more, with its coverage and mutants left out.                    in its lane.                                                    repository)
+24     The grade's views beside release 1.2's collide: the flow writes  medium    The grade's views go in ``views/1200`` under the same cell      sign-off ``rebuilt`` of
+       fixed names, and release 1.2's ``rebuilt`` globs over                      name. The LEF, Liberty, SDC, spare list and hold report are     both configurations
+       ``views/*.lef`` and the others would take them in.                         committed; GDS, netlist and SPEF are built, not committed.
+25     Releasing the grade with misses listed fails, since a release    high      Release 1.3 is cut only with SIGNOFF PASS under ``--release``   release run
+       run with an open item fails, and without ``--release`` a layout            for both configurations. A grade that misses after three
+       that meets 1,140 MHz would ship as 1,200 MHz.                              attempts stays on main with the clock that its worst path
+                                                                                  supports.
 =====  ===============================================================  ========  ==============================================================  ===========================
 
 Lesser points taken into the specification without a row: pairs may be
