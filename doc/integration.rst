@@ -355,6 +355,60 @@ or not in its last column. Release 1.2 changed only the masks of M1 to M3
 and the vias V1 and V2; every cell, the pins, the clock tree and the layers
 from V3 up are release 1.1's.
 
+1,200 MHz grade
+===============
+
+The 1,200 MHz grade is the same block for a cluster whose uclk runs at
+833.333 ps, one eighth of the LPDDR5X-9600 transfer rate. It is release
+1.2's RTL laid out again in the same outline, with every pin at release
+1.2's place, on the same layer and at the same size, so either grade fills
+one slot. Its views carry the same cell name and are committed in
+``views/1200/``. The project's abstract comparison holds the two abstracts
+to one outline and one set of pins (``make check-abstract-match``), so the
+grades differ only inside the block.
+
+For the cluster, taking the grade changes the following:
+
+- uclk runs at 833.333 ps. evclk, rclk and ``scan_clk`` are unchanged.
+- The trigger interface keeps its 610 ps input and output delay and the
+  50 ps minimum input delay, now 73.2% of the period. The distributor's
+  share is the same distance across the cluster as before.
+- The ingress and register port budgets are unchanged, as their clocks are.
+- ``time_gray`` and the three resets are bounded inside the block at
+  833.333 ps, and the uclk-side crossings at the same figure. The 100 ps
+  bit-to-bit rule on ``time_gray`` stands as before.
+- The uclk reset keeps its minimum of 24 uclk cycles, which is 20 ns at the
+  grade's clock and still covers the pointer round trip of about 10 ns
+  (block specification, Resets).
+- The parent reads the grade's timing models and hand-off constraints from
+  ``views/1200/`` and derates the block instance by 0.95 early and 1.05
+  late, as for release 1.2.
+
+The mean clock arrivals at the registers, which the port budgets count
+from, are sign-off's figures for the grade's final layout (run 17):
+
+=============================  ====================  ====================
+clock                          mean arrival, SS      mean arrival, FF
+=============================  ====================  ====================
+``uclk``                       232.8 ps              146.2 ps
+``evclk``                      194.0 ps              124.8 ps
+``rclk``                       106.7 ps              67.7 ps
+``scan_clk``, shift mode       263.2 ps              157.4 ps
+=============================  ====================  ====================
+
+The supply is fed as for release 1.2, through the same pads on the same M9
+straps. The grade's limits take 1.35 mW for each 64x64 register file and
+2.025 mW for each 128x64 one, release 1.2's figures scaled by the clock
+ratio on both ports, 29.7 mW in all. That overstates the queues, whose
+write side stays on evclk. With that load the static IR drop of run 17 is
+1.78% (12.5 mV) of the 3% limit, an estimate since it rests on the register
+files' typical views and the specification's macro power.
+
+The grade's hold report, ``dawsonite_eva_hold.tsv`` in ``views/1200/``,
+splits the hold cells by class, by clock domain and by register file, as the
+Hold buffers section does for release 1.2. In run 17 they take 3.62% of the
+standard-cell area.
+
 Open items
 ==========
 

@@ -1004,3 +1004,24 @@ The grade is synthesized for its own clock. A first synthesis at 833.333 ps
 gave 52,084 cells and 12,705 um2, against 51,383 cells and 12,616 um2 at
 937.5 ps, 0.7% more area. The floorplan check holds the utilization at
 release 1.1's 54% within 2 points, so speed cannot be bought with area.
+
+Outcome
+-------
+
+The first run of the grade (run 16), release 1.1's flow with the grade's
+constraints alone, met every class above. Synthesis for the grade's clock
+and the flow's own repairs, which size cells and swap them to SLVT by slack,
+took every path that the plan expected to fail into positive slack, with
+SLVT at 6.7% of the cells. The floorplan check reads 54.9%. The pins then
+moved to release 1.2's places (run 17), which changed no figure by more than
+a few picoseconds. The run records (the 1,200 MHz grade) give the classes
+run by run.
+
+The class that the plan named last is the one that binds. The trigger
+acknowledge path is a port buffer, one AND gate and the acknowledge register,
+and shift mode times it with a minimum input delay of 0, so hold repair pads
+it with two delay cells of about 100 ps at SS. Its setup slack at SS is then
+4.5 ps (run 17), and its hold slack at FF in shift mode was 8.2 ps in run 16,
+so the two checks leave it little room either way. A trial that padded
+hold with buffers alone (run 18) gained nothing there and doubled the hold
+cells, so the grade keeps the HB delay cells.
