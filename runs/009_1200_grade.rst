@@ -58,6 +58,12 @@ the route closed in one pass::
     ECO: 2 nets with router markers: clknet_0__015940_ clknet_0__015942_
     ECO: 0 router markers after pass 1
 
+The grade's routed layout with its clock trees (``make grade-picture-routed``, run 17) is
+``grade_1200_routed.png`` beside this record. It matches release 1.2's picture in its
+macros, tiles and trees.
+
+.. image:: grade_1200_routed.png
+
 Run 18: hold padding with buffers (dropped)
 ===========================================
 
