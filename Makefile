@@ -174,15 +174,19 @@ gds: finish
 VIEWS = $(BUILD)/views
 MODES = func shift
 CORNERS = slow fast
+# The hand-off constraints state each grade's clock in plain figures.
+HANDOFF_SDC_func = constraints/handoff_func$(if $(filter 1200,$(GRADE)),_1200).sdc
+HANDOFF_SDC_shift = constraints/handoff_shift.sdc
 views: gds
 	$(call stage,views,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(KIT_SCRIPTS) flow/abstract.tcl flow/views.tcl \
-		flow/spare_list.tcl $(FLOW_PROCS) $(foreach mode,$(MODES),constraints/handoff_$(mode).sdc),\
+		flow/spare_list.tcl $(FLOW_PROCS) $(foreach mode,$(MODES),$(HANDOFF_SDC_$(mode))),\
 		$(VIEWS)/dawsonite_eva.lef $(VIEWS)/dawsonite_eva_spares.tsv $(foreach mode,$(MODES),$(VIEWS)/dawsonite_eva_$(mode).sdc \
 			$(foreach corner,$(CORNERS),$(VIEWS)/dawsonite_eva_$(mode)_$(corner).lib)),\
 		$(call LAYOUT,flow/abstract.tcl,$(LOGS)/6_3_abstract.log) && \
 		$(call LAYOUT,flow/spare_list.tcl,$(LOGS)/6_3_spare_list.log) && \
 		$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
-			MODE=$(mode) CORNER=$(corner) $(call LAYOUT,flow/views.tcl,$(LOGS)/6_3_views_$(mode)_$(corner).log) && )) \
+			MODE=$(mode) CORNER=$(corner) HANDOFF_SDC=$(HANDOFF_SDC_$(mode)) \
+				$(call LAYOUT,flow/views.tcl,$(LOGS)/6_3_views_$(mode)_$(corner).log) && )) \
 		$(foreach corner,$(CORNERS),cp $(BUILD)/6_final.spef $(VIEWS)/dawsonite_eva_$(corner).spef && ) \
 		cp $(BUILD)/6_final.gds $(VIEWS)/dawsonite_eva.gds)
 	@ls $(VIEWS)

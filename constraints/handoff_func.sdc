@@ -1,16 +1,11 @@
 # Units are those of the kit's Liberty: ps and fF.
 
 # CLOCKS
-# uclk runs at 1,066 MHz, or at 1,200 MHz in the faster grade (UCLK_GRADE=1200). Its setup
-# uncertainty is 3% of the period, rounded up to the whole picosecond at 1,200 MHz.
-set uclk_grade [expr {[info exists ::env(UCLK_GRADE)] ? $::env(UCLK_GRADE) : 1066}]
-set uclk_period [dict get {1066 937.5 1200 833.333} $uclk_grade]
-set uclk_setup_uncertainty [dict get {1066 28.125 1200 25} $uclk_grade]
-create_clock -name uclk -period $uclk_period [get_ports uclk]
+create_clock -name uclk -period 937.5 [get_ports uclk]
 create_clock -name evclk -period 1250 [get_ports evclk]
 create_clock -name rclk -period 5000 [get_ports rclk]
 
-set_clock_uncertainty -setup $uclk_setup_uncertainty [get_clocks uclk]
+set_clock_uncertainty -setup 28.125 [get_clocks uclk]
 set_clock_uncertainty -setup 37.5 [get_clocks evclk]
 set_clock_uncertainty -setup 150 [get_clocks rclk]
 set_clock_uncertainty -hold 8 [get_clocks {uclk evclk rclk}]
@@ -74,22 +69,22 @@ set_input_delay -clock evclk 0 [get_ports evclk_rst_n]
 set_input_delay -clock rclk 0 [get_ports rclk_rst_n]
 # The Gray time bus is sampled by a two-flop synchronizer in evclk and in uclk. Only the spread
 # of its bits matters, so the path is bounded by the uclk period and has no hold check.
-set_max_delay $uclk_period -ignore_clock_latency -from [get_ports {time_gray[*]}]
+set_max_delay 937.5 -ignore_clock_latency -from [get_ports {time_gray[*]}]
 set_false_path -hold -from [get_ports {time_gray[*]}]
 # Each reset pin enters the two-flop synchronizer of its own domain and is bounded like a crossing.
-set_max_delay $uclk_period -ignore_clock_latency -from [get_ports {uclk_rst_n evclk_rst_n rclk_rst_n}]
+set_max_delay 937.5 -ignore_clock_latency -from [get_ports {uclk_rst_n evclk_rst_n rclk_rst_n}]
 set_false_path -hold -from [get_ports {uclk_rst_n evclk_rst_n rclk_rst_n}]
 
 # CLOCK CROSSINGS
 # Queue write pointers and the evclk reset level cross into uclk through synchronizers.
-set_max_delay $uclk_period -ignore_clock_latency -from [get_clocks evclk] -to [get_clocks uclk]
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks evclk] -to [get_clocks uclk]
 set_false_path -hold -from [get_clocks evclk] -to [get_clocks uclk]
 # Queue read pointers and the uclk reset level cross into evclk through synchronizers.
-set_max_delay $uclk_period -ignore_clock_latency -from [get_clocks uclk] -to [get_clocks evclk]
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks uclk] -to [get_clocks evclk]
 set_false_path -hold -from [get_clocks uclk] -to [get_clocks evclk]
 # Register requests cross into uclk as a held word qualified by a synchronized request level.
-set_max_delay $uclk_period -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks uclk]
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks uclk]
 set_false_path -hold -from [get_clocks rclk] -to [get_clocks uclk]
 # Read data and the acknowledge level return to rclk the same way.
-set_max_delay $uclk_period -ignore_clock_latency -from [get_clocks uclk] -to [get_clocks rclk]
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks uclk] -to [get_clocks rclk]
 set_false_path -hold -from [get_clocks uclk] -to [get_clocks rclk]

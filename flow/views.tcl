@@ -24,7 +24,7 @@ proc stamp {file line} {
 }
 
 # CONSTRAINTS
-set handoff constraints/handoff_$mode.sdc
+set handoff [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : "constraints/handoff_$mode.sdc"}]
 set ::clock_tree_built 1
 read_sdc $handoff
 set_propagated_clock [all_clocks]

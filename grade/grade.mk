@@ -100,7 +100,8 @@ grade-final-equivalence: grade-finish
 # The project's own checks on the grade's layout, RTL and tests, with the grade's constraints,
 # and the comparison of its abstract with release 1.2's
 GRADE_CHECK_INPUTS = CHECK_BUILD=$(GRADE_BUILD) CHECKS_OUT=build/checks_1200 \
-	CHECK_RTL='$(addprefix $(GRADE_BUILD)/src/,$(sort $(wildcard rtl/*.v)))' CHECK_TESTS=$(GRADE_BUILD)/src/tb
+	CHECK_RTL='$(addprefix $(GRADE_BUILD)/src/,$(sort $(wildcard rtl/*.v)))' CHECK_TESTS=$(GRADE_BUILD)/src/tb \
+	HANDOFF_MODES='func:constraints/handoff_func_1200.sdc shift:constraints/handoff_shift.sdc'
 grade-own-checks: grade-views
 	status=0; \
 	UCLK_GRADE=1200 $(MAKE) --no-print-directory own-checks $(GRADE_CHECK_INPUTS) || status=1; \
