@@ -12,7 +12,7 @@ Ports
 =================  ===  =====  ============  =====  ======================================
 port               dir  width  clock         edge   use
 =================  ===  =====  ============  =====  ======================================
-uclk               in   1      -             south  uncore clock, 937.5 ps
+uclk               in   1      -             south  uncore clock, 937.5 ps, or 833.333 ps in the 1,200 MHz grade
 evclk              in   1      -             north  trace clock, 1250 ps
 rclk               in   1      -             west   configuration clock, 5 ns
 scan_clk           in   1      -             west   scan shift clock, 10 ns

@@ -11,7 +11,9 @@ on uclk (937.5 ps) at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) in the
 functional and scan shift modes. With ``N_MATCH`` = 4 it has 20 macros and is
 planned at about 51,000 cells after synthesis and 58,000 as placed, the
 measured size at the RTL freeze (51,363 and 57,654 without taps). The first
-estimate of 50,000 cells as placed was made before trial synthesis.
+estimate of 50,000 cells as placed was made before trial synthesis. A second
+grade of the same RTL runs uclk at 1,200 MHz (833.333 ps) in the same outline
+and pins (section 1,200 MHz grade).
 
 The ports and registers are listed in the Dawsonite-EVA interface
 specification, and what the block assumes of the chip is in the integration
