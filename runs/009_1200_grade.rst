@@ -135,3 +135,54 @@ pins equal to release 1.2's             all          157 of 647                 
 ======================================  ===========  ==========================  ==========================
 
 The figures that the later runs repeat are in the README's targets table.
+
+Run 19: both grades from a clean clone
+======================================
+
+Run 19 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit ``0873f2b``. A
+first attempt at the commit before (not counted as a run) failed release 1.2's ``rebuilt``
+check: the committed hand-off constraints are a copy of ``constraints/handoff_func.sdc``,
+which then chose its clock from the environment, so the copy no longer equalled release
+1.2's and would have given the cluster 937.5 ps for the grade too. Each grade now has
+hand-off constraints with its clock in plain figures (``handoff_func_1200.sdc`` for the
+grade), and release 1.2's file is as it was.
+
+Run 19 rebuilt release 1.1's layout, passed the base check, carried release 1.2's change,
+and signed off both configurations, then ran every own check on both layouts::
+
+    eco-base-check: PASS, the rebuilt base DEF equals release 1.1's (f09e0fba...)
+    SIGNOFF PASS dawsonite_eva_eco: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS dawsonite_eva_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    abstract-match: PASS
+
+Release 1.2's figures equal run 14's, so its rows in ``signoff.csv`` did not change; the
+grade's rows are new. Every figure of the grade equals run 17's: setup +4.5 ps at SS, hold
++9.1 ps at FF (shift), 3.62% hold cells, SLVT 6.7%, uclk 258 ps latest with 24.7 ps of skew,
+IR drop 1.78%. The make took 67 minutes on 8 threads.
+
+Landing checks
+==============
+
+Before the grade joined them, the landing checks were timed step by step on a clean clone of
+commit ``1647d55``, one after another on an otherwise idle machine: 1,155 s in all.
+
+===============================================  ======  ==========================================
+steps                                            time    lane since the grade
+===============================================  ======  ==========================================
+sign-off source checks, release 1.1              207 s   release-sources
+sign-off source checks, release 1.2's copy       245 s   eco-sources
+synthesis to placement, floorplan, feed and IR   58 s    release-flow
+checks, placed equivalence
+early sign-off on the placed layout              179 s   release-flow
+cone comparison self-test                        62 s    release-flow
+proofs, bench self-tests and four-state bench    252 s   proofs
+on release 1.1's sources
+proofs, mutant tests and bench checks on         139 s   proofs
+release 1.2's copy
+===============================================  ======  ==========================================
+
+The grade adds its own source checks (lane grade-sources) and its flow through placement
+with the floorplan check, the early IR estimate, the placed equivalence and the early
+sign-off (lane grade-flow), about 320 s each. Release 1.1's placement hash and the abstract
+comparison join the release-flow and proofs lanes. The six lanes run side by side, each
+one step after another, and ``make ci`` ends when the longest has ended.

@@ -15,6 +15,22 @@ dawsonite_eva,setup_slack_ns,0.038215
 dawsonite_eva,synth_cells,51363
 dawsonite_eva,timed_endpoints,62014
 dawsonite_eva,wire_length_um,544022
+dawsonite_eva_1200,bench_merged_per_kcycle,1000
+dawsonite_eva_1200,bench_workload_window_end_ns,4078
+dawsonite_eva_1200,bench_workload_window_start_ns,1959
+dawsonite_eva_1200,cell_area_um2,10138.7
+dawsonite_eva_1200,core_area_um2,25523.2
+dawsonite_eva_1200,die_area_um2,26952.5
+dawsonite_eva_1200,excepted_endpoints,2078
+dawsonite_eva_1200,exceptions,17
+dawsonite_eva_1200,hold_slack_ns,0.009091
+dawsonite_eva_1200,max_delays_ns,0.833333
+dawsonite_eva_1200,period_ns,0.833333
+dawsonite_eva_1200,power_mw,167.388
+dawsonite_eva_1200,setup_slack_ns,0.004522
+dawsonite_eva_1200,synth_cells,52064
+dawsonite_eva_1200,timed_endpoints,62014
+dawsonite_eva_1200,wire_length_um,551620
 dawsonite_eva_eco,bench_merged_per_kcycle,1000
 dawsonite_eva_eco,bench_workload_window_end_ns,4373
 dawsonite_eva_eco,bench_workload_window_start_ns,2048
