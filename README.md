@@ -8,7 +8,8 @@ correlated event pairs in `N_MATCH` = 4 matchers with 128x64 counter stores, and
 precise interrupt with a 32-bit record at the originating core when a count crosses its
 threshold. Thresholds, windows and counter readout go through a request/acknowledge
 register port on rclk. It is one flat ASAP7 block, signed off at SS and FF in the
-functional and scan shift modes.
+functional and scan shift modes. A second grade lays out the same RTL for uclk at 1,200 MHz
+in the same outline and with the same pins, so that either fills one slot of the cluster.
 
 ![Routed block](runs/routed.png)
 
@@ -47,15 +48,17 @@ with the spare cells, and 1.0, commit `beb69cb` (run 10, record
 
 ## Status
 
-A clean `make signoff SIGNOFF_ARGS=--record` at commit `941f8e7` gave **SIGNOFF PASS** on the
-patched layout of release 1.2 (run 14 in `runs/runs.rst`, 30 checks passed, `frozen` among
-them), and all twelve own checks passed after it (`runs/008_metal_only_change.rst`). The
-patch moved no figure of release 1.1's sign-off (run 11): every cell, the clock tree and the
-layers from V3 up are unchanged. The design is at its full size, `N_MATCH` = 4 with the 20
-macros of the specification, and the RTL and outline are frozen as of commit `a0c83d7`
-(`runs/004_full_size_freeze.rst`); release 1.2's change to the RTL is the patch in `eco/`.
-The committed hand-off views in `views/` were built from the patched layout. Acceptance of
-the abstract by the cluster owner is still ahead.
+A clean `make signoff SIGNOFF_ARGS=--record` at commit `0873f2b` gave **SIGNOFF PASS** for
+both grades (run 19 in `runs/runs.rst`): release 1.2's patched layout at 1,066 MHz with 30
+checks passed, `frozen` among them, after the base check against release 1.1's layout, and
+the 1,200 MHz grade with 29 passed. Every own check passed on both layouts, the comparison of
+the grade's abstract with release 1.2's among them (`runs/009_1200_grade.rst`). Release 1.2's
+figures equal run 14's and release 1.1's. The design is at its full size, `N_MATCH` = 4 with
+the 20 macros of the specification, and the RTL and outline are frozen as of commit `a0c83d7`
+(`runs/004_full_size_freeze.rst`); release 1.2's change to the RTL is the patch in `eco/`,
+and the grade lays out the same patched RTL. The committed hand-off views in `views/` are
+release 1.2's, those in `views/1200/` the grade's. Acceptance of the abstract by the cluster
+owner is still ahead.
 
 | outline | value |
 |---|---|
@@ -64,6 +67,7 @@ the abstract by the cluster owner is still ahead.
 | cells | 51,363 after synthesis, 58,130 as placed without taps, 63,163 in the final layout (run 11) |
 | macros | 16 `fakeregfile_64x64`, 4 `fakeregfile_128x64` |
 | spare cells | 1,692 in 60 islands, 190.5 um2, 1.89% of the standard-cell area (run 11); 2 used by release 1.2 (run 14) |
+| 1,200 MHz grade | 52,064 cells after synthesis, 54.3% utilization at the floorplan, 63,980 in the final layout with 1,748 spares (run 19) |
 
 The specification estimated about 50,000 cells as placed before trial synthesis. The
 measured size at the planned four matchers is about 51,000 cells after synthesis and
@@ -71,32 +75,35 @@ measured size at the planned four matchers is about 51,000 cells after synthesis
 
 ## Targets
 
-All figures are from run 14 (commit `941f8e7`), the sign-off of release 1.2's patched
-layout, and the release run 15 (commit `9e29e5a`) repeated every one of them. Each equals
-release 1.1's figure (runs 11 and 12). Figures on paths through the register
+The 1,066 MHz figures are from run 14 (commit `941f8e7`), the sign-off of release 1.2's
+patched layout, which the release run 15 (commit `9e29e5a`) repeated; each equals release
+1.1's (runs 11 and 12). The 1,200 MHz figures are from run 19 (commit `0873f2b`), the clean
+sign-off of both grades, which repeated run 17's. The grade's limits are the same but for uclk (833.333 ps, 25 ps setup
+uncertainty) and the macro power behind its IR drop. Figures on paths through the register
 files, the macro power and the IR drop rest on the macros' typical-only views and are
 estimates.
 
-| target | limit | measured | measured by |
-|---|---|---|---|
-| setup, func, SS / FF | 0 ps | +38.2 / +194.0 ps | sign-off |
-| hold, func, SS / FF | 0 ps | +32.4 / +9.7 ps | sign-off |
-| setup, shift, SS | 0 ps | +4.27 ns | sign-off |
-| hold, shift, SS / FF | 0 ps | +15.8 / +9.7 ps | sign-off |
-| hold buffers | < 10% of standard-cell area | 3.59% (361 um2, 4,942 cells) | own check |
-| uclk insertion delay / skew | 350 / 80 ps | 261 ps latest, 245 mean / 33.2 ps | own check |
-| evclk insertion delay / skew | 350 / 80 ps | 208 ps latest, 203 mean / 8.7 ps | own check |
-| skew across the 16 interrupt registers | 30 ps | 0.2 ps | own check |
-| time-base bit-to-bit skew to the first stage | 100 ps | uclk 37.6, evclk 50.1 ps | own check |
-| SLVT share | 32% of cells | 4.2% | own check |
-| tree output to interrupt pin | 9 uclk cycles | 7 | own check |
-| merged events per 1,000 uclk cycles | at least 1,000 | 1,000 | bench, workload run |
-| static IR drop per rail | 3% | 1.65% (11.5 mV) | sign-off |
-| port register skew | 30 ps | 12.2 ps | sign-off |
-| DRC, LVS, router markers | none | 0, pass, 0 | sign-off |
-| utilization at the floorplan | 54% | 54.0% | own check |
-| die area | at most 26,953 um2 | 26,952 um2 | sign-off, goals |
-| timing models against flat timing, every port | 5 ps, or 1% of the period for late figures | within 6.7 ps late, 2.5 ps early | own check |
+| target | limit | 1,066 MHz (release 1.2) | 1,200 MHz grade | measured by |
+|---|---|---|---|---|
+| setup, func, SS / FF | 0 ps | +38.2 / +194.0 ps | +4.5 / +99.4 ps | sign-off |
+| hold, func, SS / FF | 0 ps | +32.4 / +9.7 ps | +34.0 / +11.3 ps | sign-off |
+| setup, shift, SS | 0 ps | +4.27 ns | +4.24 ns | sign-off |
+| hold, shift, SS / FF | 0 ps | +15.8 / +9.7 ps | +19.3 / +9.1 ps | sign-off |
+| hold buffers | < 10% of standard-cell area | 3.59% (361 um2, 4,942 cells) | 3.62% (367 um2, 5,061 cells) | own check |
+| uclk insertion delay / skew | 350 / 80 ps | 261 ps latest, 245 mean / 33.2 ps | 258 ps latest, 246 mean / 24.7 ps | own check |
+| evclk insertion delay / skew | 350 / 80 ps | 208 ps latest, 203 mean / 8.7 ps | 210 ps latest, 204 mean / 10.7 ps | own check |
+| skew across the 16 interrupt registers | 30 ps | 0.2 ps | 0.5 ps | own check |
+| time-base bit-to-bit skew to the first stage | 100 ps | uclk 37.6, evclk 50.1 ps | uclk 47.6, evclk 48.1 ps | own check |
+| SLVT share | 32% of cells | 4.2% | 6.7% | own check |
+| tree output to interrupt pin | 9 uclk cycles | 7 | 7 | own check |
+| merged events per 1,000 uclk cycles | at least 1,000 | 1,000 | 1,000 (bench at 833.333 ps) | bench, workload run |
+| static IR drop per rail | 3% | 1.65% (11.5 mV) | 1.78% (12.5 mV) | sign-off |
+| port register skew | 30 ps | 12.2 ps | 11.7 ps | sign-off |
+| DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | sign-off |
+| utilization at the floorplan | 54% | 54.0% | 54.3% | own check |
+| die area | at most 26,953 um2 | 26,952 um2 | 26,952 um2 | sign-off, goals |
+| pins and outline against release 1.2's abstract | equal | (the reference) | 647 of 647 pins equal | own check |
+| timing models against flat timing, every port | 5 ps, or 1% of the period for late figures | within 6.7 ps late, 2.5 ps early | within 6.9 ps late, 2.0 ps early | own check |
 
 ## Using the repository
 
@@ -109,10 +116,17 @@ mutants), the flow through placement with its own checks (unconstrained endpoint
 constraints that match nothing, illegal macros, unconnected supplies), the equivalence of
 the placed netlist with the RTL, the floorplan and scan check and the supply-feed check
 with their bad-input tests, the early IR estimate, the early sign-off on the placed layout,
-the proofs in `tb/proofs` and the four-state bench, with their self-tests. It then runs the
-source checks, the bench in four states, the handshake proofs and the mutant tests on
-release 1.2's patched copy, each with its self-test on release 1.1's acknowledge, and the
-cone comparison's self-test. It took 21 minutes on a clean clone on 8 cores.
+the proofs in `tb/proofs` and the four-state bench, with their self-tests. It checks that
+release 1.1's placement still hashes to its committed figure. It then runs the source
+checks, the bench in four states, the handshake proofs and the mutant tests on release 1.2's
+patched copy, each with its self-test on release 1.1's acknowledge, and the cone
+comparison's self-test. For the 1,200 MHz grade it runs the source checks with the bench at
+833.333 ps, the flow through placement with the floorplan check, the early IR estimate, the
+equivalence of the placed netlist and the early sign-off, and the comparison of the two
+committed abstracts with its self-test. The checks run in six lanes side by side
+(`build/ci/*.log`). On a clean clone of commit `ca8c51e` with an empty HOME it took
+7.5 minutes (453 s, the proofs lane the longest) while a sign-off ran beside it; one after
+another the same checks without the grade took 19.3 minutes (`runs/009_1200_grade.rst`).
 
 - `make place`, `make cts`, `make route`, `make eco`, `make gds`: the layout in `build/dawsonite_eva/`,
   each stage kept until the content of its inputs changes. `build/` may be a link to a
@@ -120,8 +134,8 @@ cone comparison's self-test. It took 21 minutes on a clean clone on 8 cores.
 - `make signoff`: a clean rebuild of release 1.1's layout, the metal-only change of release
   1.2 on it and the hand-off views, the equivalence of the patched netlist with release 1.2's
   RTL, the whole sign-off of the patched layout (`signoff/dawsonite_eva_eco.toml`) in both
-  modes at SS, TT and FF, then `make own-checks` on it. Add `SIGNOFF_ARGS=--record` after a
-  change that moves the figures.
+  modes at SS, TT and FF, then `make own-checks` on it, and then `make grade-signoff` for the
+  1,200 MHz grade. Add `SIGNOFF_ARGS=--record` after a change that moves the figures.
 - `make eco-sources`, `make eco-synth`: the patched copy of the RTL and tests in
   `build/dawsonite_eva/eco/src`, and its synthesis.
 - `make eco-cones`, `make eco-metal`, `make eco-gds`, `make eco-views`, `make eco-handoff`:
@@ -147,6 +161,18 @@ cone comparison's self-test. It took 21 minutes on a clean clone on 8 cores.
 - `make bench-four-state` and `make bench-four-state-selftest`: the whole bench list in the
   four-state simulator, which sign-off does not run, and the same list failing on an RTL
   fault.
+- `make grade-place`, `make grade-route`, `make grade-finish`, `make grade-views` and the
+  other `grade-` stages: the 1,200 MHz grade in `build/dawsonite_eva_1200/`, the same stages
+  as `make GRADE=1200 place` and so on. `make grade-sources` writes its sources, release
+  1.2's patched copy, and a design file whose uclk and bench runs are at 833.333 ps.
+- `make grade-signoff`: a clean rebuild of the grade, its views and hold report, the
+  equivalence of its final netlist with release 1.2's RTL, the sign-off of
+  `signoff/dawsonite_eva_1200.toml` and the own checks on it, the abstract comparison among
+  them. `make signoff` runs it after release 1.2's sign-off.
+- `make grade-handoff`: copies the grade's views and hold report into `views/1200/`.
+- `make check-abstract-match`, `make check-base-place` and their self-tests: the grade's
+  abstract against release 1.2's in outline and pins, and release 1.1's placed DEF against
+  its committed hash (`grade/base_place.sha256`).
 - `make eco-signoff-sources`, `make eco-proofs`, `make eco-bench-selftest`,
   `make eco-bench-four-state` and their self-tests: the same landing checks on release 1.2's
   patched copy. Its bench and proofs must fail on release 1.1's acknowledge.
@@ -168,6 +194,9 @@ equivalence tools named in `tools/README.rst`, which also says which tool runs e
   of the register port's handshake
 - `eco/`: release 1.2's change (the RTL and test patches, the patch's gates, the base
   layout's hash and the make include of its stages)
+- `grade/`: the 1,200 MHz grade's make include, its design-file writer and the hash of
+  release 1.1's placement; `views/1200/`: the grade's hand-off views and hold report,
+  generated by `make grade-handoff`; `signoff/dawsonite_eva_1200.toml`: its sign-off
 
 ## Known weaknesses and what was not done
 
@@ -221,4 +250,17 @@ equivalence tools named in `tools/README.rst`, which also says which tool runs e
   is derived from wire cost at SS; no change has yet been made with the spares.
 - The bench ends a failing run with `$finish` after its `BENCH FAIL` line, so its exit
   status is 0; the project's runners judge it by that line.
+- The 1,200 MHz grade's worst setup path, `trig_ack` into the acknowledge registers, keeps
+  4.5 ps at SS (run 17). Shift mode times that input with a minimum delay of 0, so hold
+  repair pads it with delay cells that take about 100 ps at SS, and its hold slack in shift
+  mode at FF was 8.2 ps in run 16. Padding with buffers alone gained nothing there (run 18).
+- The four-state bench and the handshake proofs run at release 1.2's clock ratio. At the
+  grade's 833.333 ps the bench runs only in sign-off's two-state simulator (bench, coverage
+  and mutants); the handshake proofs assume rclk at least two uclk cycles long, which holds
+  for both grades.
+- Release 1.1's placement is held to a hash of its DEF, like release 1.2's base, so a
+  rebuild that differs in any byte fails the landing checks.
+- The grade's spare islands follow its own placed logic: 1,748 spares against release 1.2's
+  1,692, listed in `views/1200/dawsonite_eva_spares.tsv`. A metal-only change made on one
+  grade has to be made again on the other.
 - Acceptance of the abstract by the cluster owner is outside this repository.
