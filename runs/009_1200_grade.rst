@@ -7,7 +7,7 @@ The 1,200 MHz grade is release 1.2's RTL laid out again with uclk at 833.333 ps,
 constraints alone, the starting point. Run 17 takes the pins from release 1.2's abstract and
 routes a leftover router marker again in the ECO stage. Run 18 tried hold padding without the
 HB delay cells and was dropped. Run 19 is the clean ``make signoff SIGNOFF_ARGS=--record`` of
-both grades, and run 20 the release from a clean checkout.
+both grades, and run 20 the release of both from a clean checkout.
 
 Starting point (run 16)
 =======================
@@ -186,3 +186,20 @@ with the floorplan check, the early IR estimate, the placed equivalence and the 
 sign-off (lane grade-flow), about 320 s each. Release 1.1's placement hash and the abstract
 comparison join the release-flow and proofs lanes. The six lanes run side by side, each
 one step after another, and ``make ci`` ends when the longest has ended.
+
+Run 20: release 1.3
+===================
+
+Run 20 is ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of commit ``0c99361``,
+with an empty HOME. It rebuilt every layout from the sources and ended with exit 0::
+
+    eco-base-check: PASS, the rebuilt base DEF equals release 1.1's (f09e0fba...)
+    SIGNOFF PASS dawsonite_eva_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS dawsonite_eva_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+    abstract-match: PASS
+
+``record`` passed for both configurations (18 figures each), ``rebuilt`` on the committed
+views of both, and the grade's final netlist was proved equal to release 1.2's RTL by the
+project's own equivalence run as well as sign-off's. All 12 own checks passed on release
+1.2's layout and all 13 on the grade's. The figures equal run 19's. The make took 73
+minutes on 8 threads, with a landing-check run beside it for part of the time.

@@ -28,13 +28,14 @@ run  commit                  stage reached               WNS uclk SS  WNS evclk 
 17   7bb1a44                 1,200 MHz, sign-off, FAIL   +4.5 ps      met           0    +9.1 ps FF shift   0         0    15,008 (59%)  009_1200_grade.rst
 18   trial of 7bb1a44        1,200 MHz, route, dropped   +10.7 ps     met           0    +8.9 ps FF shift   n/a       0    15,304 (60%)  009_1200_grade.rst
 19   0873f2b                 both grades, SIGNOFF PASS   +4.5 ps      met           0    +9.1 ps FF shift   0         0    15,008 (59%)  009_1200_grade.rst
+20   0c99361                 release 1.3, SIGNOFF PASS   +4.5 ps      met           0    +9.1 ps FF shift   0         0    15,008 (59%)  009_1200_grade.rst
 ===  ======================  ==========================  ===========  ============  ===  =================  ========  ===  ============  =====================
 
 From run 3 on, WNS and hold are sign-off's figures on the extracted layout with propagated
 clocks, and WNS is the worst of all clocks in functional mode. Overflow is global-route
 overflow against the real track capacity, and DRC is the sign-off deck's count. From run 13
 on the layout is release 1.1's with the metal-only change, whose global route saw only the
-seven touched nets. Runs 16 to 19 are the 1,200 MHz grade, whose slack figures are at
+seven touched nets. Runs 16 to 20 are the 1,200 MHz grade, whose slack figures are at
 833.333 ps; runs 16 and 17 failed only in ``record`` (and run 16 in ``rebuilt``), and run 18
-is the flow's figure after the ECO stage, not sign-off's. Run 19 signed off both grades, and
-its figures are the grade's; release 1.2's equal run 14's.
+is the flow's figure after the ECO stage, not sign-off's. Runs 19 and 20 signed off both grades,
+and their figures are the grade's; release 1.2's equal run 14's.

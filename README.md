@@ -20,7 +20,43 @@ cores 0 to 7 lie in the north band and those of cores 8 to 15 in the south band,
 four counter stores stand east of the centre. `runs/placed.png` shows the placed cells
 coloured by unit, with the spare islands as white squares.
 
-## Release 1.2
+## Release 1.3
+
+Release 1.3 is commit `0c99361`. It adds the 1,200 MHz grade to release 1.2: release 1.2's
+RTL (rtl/ with the patch set in `eco/`) laid out again for uclk at 833.333 ps, in release
+1.1's outline and with every pin at release 1.2's place, layer and size, so that the cluster
+can take either grade into one slot. The speed comes from synthesis for the grade's clock and
+from the flow's sizing and SLVT swaps (6.7% of the cells), with the netlist held at the
+floorplan's 54% utilization. The grade's hand-off views are in `views/1200/` under the same
+cell name, and the integration notes (1,200 MHz grade) say what the cluster changes to take
+it.
+
+Both grades are released:
+
+| grade | uclk | layout | sign-off configuration | views |
+|---|---|---|---|---|
+| 1,066 MHz | 937.5 ps | release 1.2's patched layout, unchanged | `signoff/dawsonite_eva_eco.toml` | `views/` |
+| 1,200 MHz | 833.333 ps | its own full-layer layout (`make grade-finish`) | `signoff/dawsonite_eva_1200.toml` | `views/1200/` |
+
+From a clean checkout of the release commit, `make signoff SIGNOFF_ARGS=--release` rebuilt
+release 1.1's layout, passed its base check, carried release 1.2's change, and gave
+**SIGNOFF PASS** for both configurations: `signoff/dawsonite_eva_eco.toml` with 31 checks
+passed, its frozen check against release 1.1's layout among them, and
+`signoff/dawsonite_eva_1200.toml` with 30, both with `rebuilt`, `record` and `goals`. Every
+own check passed on both layouts (run 20 in `runs/runs.rst`, record
+`runs/009_1200_grade.rst`). Release 1.3 changed scripts that release 1.1 and 1.2 share only
+where their results stay the same, as the placement hash, the base check and release 1.2's
+unchanged figures show. Commits after the release change documents and run records only.
+What the release leaves open is listed under Known weaknesses below, chiefly the acceptance
+of the abstract by the cluster owner and the grade's thin setup margin on the trigger
+acknowledge input.
+
+The previous releases are 1.2, commit `9e29e5a` (run 15, record
+`runs/008_metal_only_change.rst`), the metal-only change of the register port; 1.1, commit
+`5ac82e9` (run 12, record `runs/007_spare_cells.rst`), with the spare cells; and 1.0, commit
+`beb69cb` (run 10, record `runs/006_hold_and_release.rst`). Each builds from its own commit.
+
+### Release 1.2
 
 Release 1.2 is commit `9e29e5a`. It changes the register port in metal alone on
 release 1.1's layout: a uclk reset no longer lowers `reg_ack` while `reg_req` is high, and a
@@ -42,10 +78,6 @@ of the abstract by the cluster owner. Later commits change documents and run rec
 one (`f349363`) names the synthesis stage as a prerequisite of the cone comparison, which
 changes no stage or result.
 
-The previous releases are 1.1, commit `5ac82e9` (run 12, record `runs/007_spare_cells.rst`),
-with the spare cells, and 1.0, commit `beb69cb` (run 10, record
-`runs/006_hold_and_release.rst`). Each builds from its own commit.
-
 ## Status
 
 A clean `make signoff SIGNOFF_ARGS=--record` at commit `0873f2b` gave **SIGNOFF PASS** for
@@ -58,7 +90,7 @@ the 20 macros of the specification, and the RTL and outline are frozen as of com
 (`runs/004_full_size_freeze.rst`); release 1.2's change to the RTL is the patch in `eco/`,
 and the grade lays out the same patched RTL. The committed hand-off views in `views/` are
 release 1.2's, those in `views/1200/` the grade's. Acceptance of the abstract by the cluster
-owner is still ahead.
+owner is still ahead. Release 1.3 (run 20) repeated every figure of run 19.
 
 | outline | value |
 |---|---|
@@ -78,7 +110,8 @@ measured size at the planned four matchers is about 51,000 cells after synthesis
 The 1,066 MHz figures are from run 14 (commit `941f8e7`), the sign-off of release 1.2's
 patched layout, which the release run 15 (commit `9e29e5a`) repeated; each equals release
 1.1's (runs 11 and 12). The 1,200 MHz figures are from run 19 (commit `0873f2b`), the clean
-sign-off of both grades, which repeated run 17's. The grade's limits are the same but for uclk (833.333 ps, 25 ps setup
+sign-off of both grades, which repeated run 17's, and the release run 20 (commit `0c99361`)
+repeated every one of them. The grade's limits are the same but for uclk (833.333 ps, 25 ps setup
 uncertainty) and the macro power behind its IR drop. Figures on paths through the register
 files, the macro power and the IR drop rest on the macros' typical-only views and are
 estimates.
