@@ -157,9 +157,10 @@ comparison's self-test. For the 1,200 MHz grade it runs the source checks with t
 833.333 ps, the flow through placement with the floorplan check, the early IR estimate, the
 equivalence of the placed netlist and the early sign-off, and the comparison of the two
 committed abstracts with its self-test. The checks run in six lanes side by side
-(`build/ci/*.log`). On a clean clone of commit `ca8c51e` with an empty HOME it took
-7.5 minutes (453 s, the proofs lane the longest) while a sign-off ran beside it; one after
-another the same checks without the grade took 19.3 minutes (`runs/009_1200_grade.rst`).
+(`build/ci/*.log`). On a clean clone of commit `d6dc860` with an empty HOME, on 15 cores
+and nothing else running, `.ci/run` took 6.9 minutes, of which the lanes took 412 s (the
+proofs lane the longest, the others 317 to 383 s). One after another, the checks of release
+1.2 alone had taken 19.3 minutes (`runs/009_1200_grade.rst`).
 
 - `make place`, `make cts`, `make route`, `make eco`, `make gds`: the layout in `build/dawsonite_eva/`,
   each stage kept until the content of its inputs changes. `build/` may be a link to a
