@@ -79,19 +79,19 @@ bench's plusargs (``test=NAME``).
        which takes it: ``reg_ack`` rises before the new request has
        executed and falls with ``reg_req`` high.
 21     The trigger budget set at 65% of the 833.3 ps period, 541.7 ps,  high      The grade keeps 610 ps input and output delay with the 50 ps    sign-off slack and port
-       leaves the cluster 68 ps short on every trigger output and on              minimum (73.2% of the period). The block's share of about 155   skew, runs 16 and 17
+       leaves the cluster 68 ps short on every trigger output and on              minimum (73.2% of the period). The block's share of about 155   skew, runs 16 to 20
        ``trig_ack``, because the distributor's distance across the                ps is derived in the specification (1,200 MHz grade, Trigger
        cluster does not shrink with the clock.                                    port budget).
 22     Nothing bounds the grade's size. A netlist synthesized 6%        medium    The grade is held at release 1.1's 54% by the same floorplan    check-floorplan in the
-       larger either fails the floorplan check (54% within 2 points)              check. Speed comes from threshold voltage and sizing after      grade's CI lane, runs 16
-       or loosens a check that release 1.1 shares.                                placement.                                                      and 17
-23     The landing checks already take 21 minutes one after another,    medium    Each step was timed on a clean clone, and the checks run in     CI on a clean clone
-       and the grade's flow, early sign-off and equivalence add about             six lanes side by side, with the grade's coverage and mutants   (README, Using the
+       larger either fails the floorplan check (54% within 2 points)              check. Speed comes from threshold voltage and sizing after      grade's CI lane, runs 16 to
+       or loosens a check that release 1.1 shares.                                placement.                                                      20
+23     The landing checks already take 21 minutes one after another,    medium    Each step was timed on a clean clone, and the checks run in     CI on a clean clone, 6.9
+       and the grade's flow, early sign-off and equivalence add about             six lanes side by side, with the grade's coverage and mutants   minutes (README, Using the
        8 minutes more, with its coverage and mutants left out.                    in its lane.                                                    repository)
 24     The grade's views beside release 1.2's collide: the flow writes  medium    The grade's views go in ``views/1200`` under the same cell      sign-off ``rebuilt`` of
-       fixed names, and release 1.2's ``rebuilt`` globs over                      name. The LEF, Liberty, SDC, spare list and hold report are     both configurations
-       ``views/*.lef`` and the others would take them in.                         committed; GDS, netlist and SPEF are built, not committed.
-25     Releasing the grade with misses listed fails, since a release    high      Release 1.3 is cut only with SIGNOFF PASS under ``--release``   release run
+       fixed names, and release 1.2's ``rebuilt`` globs over                      name. The LEF, Liberty, SDC, spare list and hold report are     both configurations, runs
+       ``views/*.lef`` and the others would take them in.                         committed; GDS, netlist and SPEF are built, not committed.      19 and 20
+25     Releasing the grade with misses listed fails, since a release    high      Release 1.3 is cut only with SIGNOFF PASS under ``--release``   release run 20
        run with an open item fails, and without ``--release`` a layout            for both configurations. A grade that misses after three
        that meets 1,140 MHz would ship as 1,200 MHz.                              attempts stays on main with the clock that its worst path
                                                                                   supports.

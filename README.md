@@ -256,8 +256,9 @@ equivalence tools named in `tools/README.rst`, which also says which tool runs e
 - The timing models leave the block's derates out of their arcs, so a parent must derate
   the block instance as the hand-off constraints do. `time_gray` and the resets are bounded
   by a skew rule, which the models' setup arcs do not express (integration notes, Views).
-- About 370 hold cells sit where no scene missed by less than 20 ps; the route-stage repair
-  turned existing buffers into delay cells there, and the corner they serve cannot be told.
+- About 370 hold cells (430 in the 1,200 MHz grade) sit where no scene missed by less than
+  20 ps; the route-stage repair turned existing buffers into delay cells there, and the
+  corner they serve cannot be told.
 - Release 1.2's base is shown equal to release 1.1's layout by a hash of its DEF. A rebuild
   that differs in any byte, on another machine for example, stops the metal-only change
   rather than patching another layout.
