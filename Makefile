@@ -55,7 +55,8 @@ ci-grade-flow: grade-place grade-check-floorplan grade-check-floorplan-selftest 
 	grade-signoff-early
 ci-proofs: proofs proofs-selftest bench-selftest bench-four-state bench-four-state-selftest eco-proofs \
 	eco-proofs-selftest eco-bench-selftest eco-bench-four-state eco-bench-four-state-selftest eco-mutant-tests \
-	eco-mutant-proofs eco-mutant-proofs-selftest check-grade-abstract check-grade-abstract-selftest
+	eco-mutant-proofs eco-mutant-proofs-selftest check-grade-abstract check-grade-abstract-selftest \
+	grade-bench-four-state grade-bench-four-state-selftest
 
 ci: build-folder
 	$(MAKE) --no-print-directory eco-sources grade-sources

@@ -167,3 +167,14 @@ check-abstract-match-selftest: build-folder
 check-grade-abstract check-grade-abstract-selftest: ABSTRACT_CANDIDATE = $(GRADE_HANDOFF)/$(DESIGN).lef
 check-grade-abstract: check-abstract-match
 check-grade-abstract-selftest: check-abstract-match-selftest
+
+# The whole bench list in four states on the grade's sources at its clock, and the same list
+# failing on an RTL fault there
+.PHONY: grade-bench-four-state grade-bench-four-state-selftest
+grade-bench-four-state: grade-sources
+	SOURCE_ROOT=$(GRADE_BUILD)/src PERIOD_NS=$(GRADE_UCLK_NS) SIMULATE='$(BENCH_SIMULATE)' \
+		tb/proofs/four_state.sh - $(PROOF_WORK)/grade PASS
+
+grade-bench-four-state-selftest: grade-sources
+	SOURCE_ROOT=$(GRADE_BUILD)/src PERIOD_NS=$(GRADE_UCLK_NS) SIMULATE='$(BENCH_SIMULATE)' \
+		tb/proofs/four_state.sh $(PROOF_CASES)/time_pipeline_reset.patch $(PROOF_WORK)/grade FAIL

@@ -5,7 +5,8 @@ if [ $# -ne 3 ] || [ -z "$SIMULATE" ]; then
   exit 2
 fi
 here=$(cd "$(dirname "$0")" && pwd)
-# SOURCE_ROOT names another copy of the sources, such as the patched copy of a release.
+# SOURCE_ROOT names another copy of the sources, such as the patched copy of a release, and
+# PERIOD_NS another uclk period.
 root=$(cd "${SOURCE_ROOT:-$here/../..}" && pwd)
 name=$([ "$1" = "-" ] && echo rtl || basename "$1" .patch)
 mkdir -p "$2"
@@ -41,7 +42,7 @@ index=0
 while read -r arguments; do
   index=$((index + 1))
   # shellcheck disable=SC2086
-  $SIMULATE -f bench.f $arguments +period_ns=0.9375 > "run_$index.log" 2>&1 || true
+  $SIMULATE -f bench.f $arguments +period_ns="${PERIOD_NS:-0.9375}" > "run_$index.log" 2>&1 || true
   if grep -q "^BENCH PASS" "run_$index.log"; then
     passed=$((passed + 1))
   elif grep -q "^BENCH FAIL" "run_$index.log"; then
