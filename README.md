@@ -154,9 +154,10 @@ release 1.1's placement still hashes to its committed figure. It then runs the s
 checks, the bench in four states, the handshake proofs and the mutant tests on release 1.2's
 patched copy, each with its self-test on release 1.1's acknowledge, and the cone
 comparison's self-test. For the 1,200 MHz grade it runs the source checks with the bench at
-833.333 ps, the flow through placement with the floorplan check, the early IR estimate, the
-equivalence of the placed netlist and the early sign-off, and the comparison of the two
-committed abstracts with its self-test. The checks run in six lanes side by side
+833.333 ps, the whole bench list in four states at that clock with its self-test, the flow
+through placement with the floorplan check, the early IR estimate, the equivalence of the
+placed netlist and the early sign-off, and the comparison of the two committed abstracts with
+its self-test. The checks run in six lanes side by side
 (`build/ci/*.log`). On a clean clone of commit `d6dc860` with an empty HOME, on 15 cores
 and nothing else running, `.ci/run` took 6.9 minutes, of which the lanes took 412 s (the
 proofs lane the longest, the others 317 to 383 s). One after another, the checks of release
@@ -289,10 +290,10 @@ equivalence tools named in `tools/README.rst`, which also says which tool runs e
   4.5 ps at SS (run 17). Shift mode times that input with a minimum delay of 0, so hold
   repair pads it with delay cells that take about 100 ps at SS, and its hold slack in shift
   mode at FF was 8.2 ps in run 16. Padding with buffers alone gained nothing there (run 18).
-- The four-state bench and the handshake proofs run at release 1.2's clock ratio. At the
-  grade's 833.333 ps the bench runs only in sign-off's two-state simulator (bench, coverage
-  and mutants); the handshake proofs assume rclk at least two uclk cycles long, which holds
-  for both grades.
+- The handshake proofs and the bench self-tests on release 1.1's acknowledge run at release
+  1.2's clock ratio only; the proofs assume rclk at least two uclk cycles long, which holds
+  for both grades. The whole bench list runs at 833.333 ps in sign-off's two-state simulator
+  and, in the landing checks, in four states with its self-test.
 - Release 1.1's placement is held to a hash of its DEF, like release 1.2's base, so a
   rebuild that differs in any byte fails the landing checks.
 - The grade's spare islands follow its own placed logic: 1,748 spares against release 1.2's
