@@ -46,7 +46,9 @@ passed, its frozen check against release 1.1's layout among them, and
 own check passed on both layouts (run 20 in `runs/runs.rst`, record
 `runs/009_1200_grade.rst`). Release 1.3 changed scripts that release 1.1 and 1.2 share only
 where their results stay the same, as the placement hash, the base check and release 1.2's
-unchanged figures show. Commits after the release change documents and run records only.
+unchanged figures show. Commits after the release change documents and run records, and add
+the grade's four-state bench to the landing checks (`242293f`), which changes no stage or
+result of `make signoff`.
 What the release leaves open is listed under Known weaknesses below, chiefly the acceptance
 of the abstract by the cluster owner and the grade's thin setup margin on the trigger
 acknowledge input.
