@@ -18,7 +18,9 @@ the north pin to the queue tiles, rclk (magenta) and the scan clock (red) from t
 over the M1 to M7 signal wiring; the M8 and M9 supply mesh is left out. The queue macros of
 cores 0 to 7 lie in the north band and those of cores 8 to 15 in the south band, and the
 four counter stores stand east of the centre. `runs/placed.png` shows the placed cells
-coloured by unit, with the spare islands as white squares.
+coloured by unit, with the spare islands as white squares. The picture is the 1,066 MHz
+grade's; the 1,200 MHz grade's layout, with the same macros and trees, is
+`runs/grade_1200_routed.png`.
 
 ## Release 1.3
 
