@@ -274,3 +274,59 @@ abstract-selftest:
 	$(call expect,abstract-timing,could not run,no_layout,CHECK_DEF=$(NO_FILE).def CHECK_CORNERS=SS \
 		HANDOFF_MODES=func:constraints/handoff_func.sdc); \
 	exit $$failed
+
+# RELEASE 1.2'S PIN ORDER
+# A compact derivative keeps release 1.2's cell and signal pins, each on its edge, layer and size
+# and in its order along the edge, while the places along the edge scale with the die. The
+# candidate is an abstract or a placed or final DEF.
+ORDER_REFERENCE ?= views/dawsonite_eva.lef
+ORDER_CANDIDATE ?= build/dawsonite_eva_compact/3_place.def
+ORDER_OUT ?= build/checks_compact
+ORDER_SELFTEST = $(ORDER_OUT)/selftest/abstract-order
+ORDER_CASES = tests/cases/compact
+ABSTRACT_ORDER = timeout $(CHECK_TIMEOUT) python3 checks/abstract_order.py
+
+.PHONY: check-abstract-order check-abstract-order-selftest
+
+# A run that ends without a verdict, a crash or a time-out among them, could not run.
+check-abstract-order:
+	@mkdir -p $(ORDER_OUT); status=0; \
+	$(ABSTRACT_ORDER) --reference $(ORDER_REFERENCE) --candidate $(ORDER_CANDIDATE) \
+		> $(ORDER_OUT)/abstract-order.rpt 2>&1 || status=1; \
+	verdict=$$(tail -1 $(ORDER_OUT)/abstract-order.rpt); \
+	if [ "$$verdict" != "abstract-order: PASS" ]; then status=1; fi; \
+	if [ $$status -ne 0 ] && ! echo "$$verdict" | grep -q "^abstract-order: FAIL"; then \
+		echo "abstract-order: FAIL, could not run: the script ended without a verdict" >> $(ORDER_OUT)/abstract-order.rpt; status=1; \
+	fi; \
+	cat $(ORDER_OUT)/abstract-order.rpt; exit $$status
+
+# $(call abstract_order_case,NAME,EXPECTED_MISS,COMMAND)
+define abstract_order_case
+	$(3)
+	@if cmp -s $(ORDER_SELFTEST)/$(1)$(suffix $(ORDER_CANDIDATE)) $(ORDER_CANDIDATE); then \
+		echo "check-abstract-order-selftest: the $(1) case changed nothing"; exit 1; fi
+	@if $(ABSTRACT_ORDER) --reference $(ORDER_CANDIDATE) --candidate $(ORDER_SELFTEST)/$(1)$(suffix $(ORDER_CANDIDATE)) \
+		> $(ORDER_SELFTEST)/$(1).rpt 2>&1; then echo "check-abstract-order passed the $(1) case"; exit 1; fi
+	@grep -q "^abstract-order: FAIL, missed$$" $(ORDER_SELFTEST)/$(1).rpt && grep -q '$(2)' $(ORDER_SELFTEST)/$(1).rpt \
+		|| { echo "check-abstract-order-selftest: no '$(2)' on the $(1) case (see $(ORDER_SELFTEST)/$(1).rpt)"; exit 1; }
+endef
+
+# The check must miss trig_irq[0] taken from the east edge to the west edge and two swapped
+# neighbours of core 0's event data on the north edge, must pass the candidate against itself,
+# and must fail as unable to run on a missing candidate.
+# A dot stands for each comma of a message, which would split the arguments of the call.
+check-abstract-order-selftest:
+	@test -f $(ORDER_CANDIDATE) || { echo "check-abstract-order-selftest: no $(ORDER_CANDIDATE)"; exit 1; }
+	@rm -rf $(ORDER_SELFTEST); mkdir -p $(ORDER_SELFTEST)
+	$(call abstract_order_case,pin_other_edge,^MISS pin trig_irq\[0\]: edge east in reference. west in candidate$$,\
+		python3 $(ORDER_CASES)/pin_other_edge.py $(ORDER_CANDIDATE) $(ORDER_SELFTEST)/pin_other_edge$(suffix $(ORDER_CANDIDATE)) 'trig_irq[0]')
+	$(call abstract_order_case,swapped_pins,^MISS order north: place [0-9]* of [0-9]* holds ev_data\[[23]\] in reference. ev_data\[[23]\] in candidate. 2 pins out of place$$,\
+		python3 $(ORDER_CASES)/swapped_pins.py $(ORDER_CANDIDATE) $(ORDER_SELFTEST)/swapped_pins$(suffix $(ORDER_CANDIDATE)) 'ev_data[2]' 'ev_data[3]')
+	@$(ABSTRACT_ORDER) --reference $(ORDER_CANDIDATE) --candidate $(ORDER_CANDIDATE) > $(ORDER_SELFTEST)/itself.rpt 2>&1 \
+		|| { echo "check-abstract-order failed the candidate against itself (see $(ORDER_SELFTEST)/itself.rpt)"; exit 1; }
+	@if $(MAKE) --no-print-directory check-abstract-order ORDER_CANDIDATE=$(ORDER_SELFTEST)/missing.def \
+		ORDER_OUT=$(ORDER_SELFTEST)/missing > $(ORDER_SELFTEST)/missing.log 2>&1; then \
+		echo "check-abstract-order passed a missing candidate"; exit 1; fi
+	@grep -q "^abstract-order: FAIL, could not run" $(ORDER_SELFTEST)/missing/abstract-order.rpt \
+		|| { echo "check-abstract-order-selftest: a missing candidate did not end as 'could not run'"; exit 1; }
+	@echo "check-abstract-order: fails on a pin on another edge, two swapped pins and a missing candidate, as it must"
