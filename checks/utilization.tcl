@@ -2,6 +2,7 @@ source checks/layout.tcl
 
 set stage [need CHECK_STAGE]
 set target 54.0
+if {[info exists ::env(CHECK_UTILIZATION)]} { set target $::env(CHECK_UTILIZATION) }
 set tolerance 2.0
 
 # AREAS

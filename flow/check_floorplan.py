@@ -122,7 +122,7 @@ class Check:
         self.failures += 0 if ok else 1
 
 
-def check_floorplan(check, path, sizes):
+def check_floorplan(check, path, sizes, target):
     units, die, rows = header(path)
     parts = components(path)
     core = (min(x for x, _, _, _ in rows), min(y for _, y, _, _ in rows),
@@ -138,8 +138,8 @@ def check_floorplan(check, path, sizes):
             continue
         area += sizes[master][0] * sizes[master][1]
     utilization = 100.0 * area / (width * height)
-    check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"utilization at the floorplan {utilization:.1f}% (target {UTILIZATION}% +-{UTILIZATION_TOLERANCE})")
+    check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+          f"utilization at the floorplan {utilization:.1f}% (target {target}% +-{UTILIZATION_TOLERANCE})")
     return units, core_um
 
 
@@ -415,6 +415,7 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--place-script", required=True)
     parser.add_argument("--floorplan-script", default="flow/floorplan.tcl")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION, help="target at the floorplan, percent")
     parser.add_argument("--report")
     arguments = parser.parse_args()
 
@@ -430,7 +431,7 @@ def main():
 
     check = Check()
     sizes = cell_sizes()
-    units, core = check_floorplan(check, arguments.floorplan, sizes)
+    units, core = check_floorplan(check, arguments.floorplan, sizes, arguments.utilization)
     units, die, _ = header(arguments.placed)
     parts = components(arguments.placed)
     boxes, queues = check_macros(check, parts, sizes, units, core)

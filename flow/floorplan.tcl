@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization 0.54
+if {[info exists ::env(FLOORPLAN_UTILIZATION)]} { set utilization $::env(FLOORPLAN_UTILIZATION) }
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 
 # 3:2 with the wide sides north and south. The core starts and ends on a 2.16 um step, which
@@ -39,9 +40,12 @@ set derived_height [expr {$step * round(sqrt($core_target / 1.5) / $step)}]
 set derived_width [expr {0.054 * round($core_target / $derived_height / 0.054)}]
 
 # The outline was derived so from the scan netlist at the RTL freeze, and stays fixed from
-# then on. A netlist that would now derive another outline is reported, not followed.
+# then on. A netlist that would now derive another outline is reported, not followed. A
+# derivative layout gives its own frozen core and utilization in FLOORPLAN_CORE and
+# FLOORPLAN_UTILIZATION.
 set core_width 196.938
 set core_height 129.60
+if {[info exists ::env(FLOORPLAN_CORE)]} { lassign $::env(FLOORPLAN_CORE) core_width core_height }
 if {abs($derived_width - $core_width) > 1e-6 || abs($derived_height - $core_height) > 1e-6} {
     puts [format "Floorplan: the netlist derives a core of %.2f x %.2f um, the frozen core is kept" \
         $derived_width $derived_height]

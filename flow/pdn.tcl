@@ -32,10 +32,13 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 21.6 -offs
 # pitch, lie under each pad column, so that every pad lands on all four. pdngen silently drops
 # a strap that comes within about 2 um of one made by an earlier command, so they can be no
 # closer. The VSS pads on the west and east edges of the die cover only the straps that fit
-# in the core.
+# in the core. A derivative on another die states its own place on the pad grid, as the VDD
+# pads' centre nearest the lower left corner in PAD_ORIGIN (x y, um).
 set pad_pitch 50.0
+set vdd_pad_x 25.0
+if {[info exists ::env(PAD_ORIGIN)]} { set vdd_pad_x [lindex $::env(PAD_ORIGIN) 0] }
 set core_left [um [[$block getCoreArea] xMin]]
-foreach {net pad_x} {VDD 25.0 VSS 50.0} {
+foreach {net pad_x} [list VDD $vdd_pad_x VSS [expr {$vdd_pad_x + 25.0}]] {
     foreach shift {-6.0 -2.0 2.0 6.0} {
         add_pdn_stripe -grid core -layer M9 -width 1.8 -pitch $pad_pitch -nets $net \
             -offset [expr {fmod($pad_x + $shift - $core_left + $pad_pitch, $pad_pitch)}]

@@ -36,6 +36,7 @@ foreach port {scan_clk scan_mode} {
 
 # GLOBAL PLACEMENT
 set density 0.65
+if {[info exists ::env(PLACE_DENSITY)]} { set density $::env(PLACE_DENSITY) }
 global_placement -timing_driven -density $density
 
 # SCAN CHAINS
@@ -48,7 +49,9 @@ share_ties
 
 # SPARE CELLS
 # Islands go where the placed logic is, at the pitch and share that the specification derives.
-insert_spare_islands 18.0 0.15 $reports/3_spare_islands.tsv
+set spare_pitch 18.0
+if {[info exists ::env(SPARE_PITCH)]} { set spare_pitch $::env(SPARE_PITCH) }
+insert_spare_islands $spare_pitch 0.15 $reports/3_spare_islands.tsv
 
 # REPAIR AT THE SLOW CORNER
 estimate_parasitics -placement

@@ -6,10 +6,12 @@ import tomllib
 
 # PAD RULE
 # Integration notes, Power: 16 um pads on a 50 um grid for each rail, VDD centred at
-# (25 + 50i, 25 + 50j) um from the die's lower left corner and VSS 25 um east of them.
+# (25 + 50i, 25 + 50j) um from the die's lower left corner and VSS 25 um east of them. A
+# derivative on another die gives its own VDD centre with --pad-origin.
 PAD_SIZE = 16.0
 PAD_PITCH = 50.0
-PAD_ORIGIN = {"VDD": (25.0, 25.0), "VSS": (50.0, 25.0)}
+VSS_SHIFT = 25.0
+PAD_ORIGIN = {"VDD": (25.0, 25.0), "VSS": (25.0 + VSS_SHIFT, 25.0)}
 LAYER = "M9"
 
 # Three feeds along each strap under a pad, at its centre and 6 um to each side, stand for the
@@ -189,7 +191,11 @@ def main():
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--out", metavar="FILE", help="write the [power] sources table to FILE")
     action.add_argument("--check", metavar="FILE", help="fail when FILE differs from what DEF gives")
+    parser.add_argument("--pad-origin", metavar="X,Y", help="centre of a VDD pad from the die's lower left corner, um")
     args = parser.parse_args()
+    if args.pad_origin:
+        x, y = (float(value) for value in args.pad_origin.split(","))
+        PAD_ORIGIN.update(VDD=(x, y), VSS=(x + VSS_SHIFT, y))
 
     try:
         die, straps = read_def(args.def_file)
@@ -201,7 +207,8 @@ def main():
                 raise DefError(f"the {net} pad at ({number(cx)}, {number(cy)}) um has no {LAYER} strap under it")
             print(f"feeds: the {net} pad at ({number(cx)}, {number(cy)}) um overhangs the die with no strap under it")
         if args.out:
-            command = f"python3 flow/power_feeds.py {args.def_file} --out {args.out}"
+            origin = f" --pad-origin {args.pad_origin}" if args.pad_origin else ""
+            command = f"python3 flow/power_feeds.py {args.def_file}{origin} --out {args.out}"
             with open(args.out, "w") as stream:
                 stream.write(render(groups, die, command))
             print(f"feeds: wrote {args.out}, {counts}")
@@ -215,7 +222,8 @@ def main():
         print(f"feeds: FAIL {args.check} does not match {args.def_file}")
         for problem in problems:
             print("  " + problem)
-        print(f"  regenerate: python3 flow/power_feeds.py {args.def_file} --out {args.check}")
+        origin = f" --pad-origin {args.pad_origin}" if args.pad_origin else ""
+        print(f"  regenerate: python3 flow/power_feeds.py {args.def_file}{origin} --out {args.check}")
         return 1
     print(f"feeds: PASS {args.check} matches {args.def_file}, {counts}")
     return 0

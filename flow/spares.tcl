@@ -66,6 +66,9 @@ proc insert_spare_islands {pitch min_share report} {
     set tile_width [expr {[$core dx] / double($columns)}]
     set tile_height [expr {[$core dy] / double($rows)}]
     set domains [register_domains]
+    set clearance 0
+    if {[info exists ::env(SPARE_EDGE_CLEARANCE)]} { set clearance [expr {$::env(SPARE_EDGE_CLEARANCE) * $dbu}] }
+    set die_top [[$block getDieArea] yMax]
 
     # PLACED LOGIC BY TILE
     set tiles [dict create]
@@ -121,18 +124,22 @@ proc insert_spare_islands {pitch min_share report} {
             if {$free <= 0 || $logic < $min_share * $free} continue
 
             # Centre of the tile's logic, moved onto the nearest placed cell so that the island
-            # starts on a legal row and away from the macros.
+            # starts on a legal row and away from the macros. In a dense layout the port strips
+            # along the north and south edges hold logic too, and an island then starts at
+            # least SPARE_EDGE_CLEARANCE um from those edges.
             set centre_x [expr {$sum_x / $logic}]
             set centre_y [expr {$sum_y / $logic}]
             set nearest ""
             foreach cell $cells {
                 lassign $cell inst x y
+                if {$clearance > 0 && ($y < $clearance || $y > $die_top - $clearance)} continue
                 set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
                 if {$nearest eq "" || $distance < $nearest_distance} {
                     set nearest $inst
                     set nearest_distance $distance
                 }
             }
+            if {$nearest eq ""} continue
             set registers [tcl::mathop::+ {*}[dict values $votes]]
             set flops {}
             dict for {domain count} $votes {
