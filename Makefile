@@ -5,8 +5,18 @@ include tools/tools.mk
 # GRADE=1200 builds the 1,200 MHz grade: release 1.2's RTL, the patched copy that make
 # grade-sources writes, laid out for uclk at 833.333 ps in a build folder of its own. Without it
 # the stages build release 1.1's layout of the 1,066 MHz grade.
+# COMPACT=1 builds the compact derivative instead: release 1.2's RTL at 1,066 MHz in a smaller
+# outline (compact/compact.mk).
 GRADE ?= 1066
-ifeq ($(GRADE),1066)
+COMPACT ?= 0
+ifeq ($(COMPACT)$(GRADE),11066)
+BUILD = build/$(DESIGN)_compact
+COMPACT_SOURCES = $(BUILD)/src
+RTL = $(addprefix $(COMPACT_SOURCES)/,$(sort $(wildcard rtl/*.v)))
+include compact/settings.mk
+else ifneq ($(COMPACT),0)
+$(error COMPACT is 0 or 1, and 1 only at GRADE 1066)
+else ifeq ($(GRADE),1066)
 BUILD = build/$(DESIGN)
 RTL = $(sort $(wildcard rtl/*.v))
 else ifeq ($(GRADE),1200)
@@ -19,7 +29,9 @@ export PIN_ABSTRACT = views/$(DESIGN).lef
 else
 $(error GRADE is 1066 or 1200)
 endif
-export LIMITS = signoff/$(DESIGN)$(if $(filter 1200,$(GRADE)),_1200).limits.toml
+LAYOUT_NAME = $(DESIGN)$(if $(filter 1200,$(GRADE)),_1200)$(if $(filter 1,$(COMPACT)),_compact)
+export LIMITS = signoff/$(LAYOUT_NAME).limits.toml
+export FEEDS = signoff/$(if $(filter 1,$(COMPACT)),$(DESIGN)_compact,$(DESIGN)).feeds.toml
 REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 
@@ -88,10 +100,13 @@ signoff-early: place
 
 ci-flow: place check-floorplan check-floorplan-selftest check-feeds check-feeds-selftest ir-estimate equivalence
 
-# A stage runs again only when the content of its inputs, or its command, has changed.
+# A stage runs again only when the content of its inputs, its command or a layout setting of
+# the environment has changed.
 # $(call stage,NAME,INPUTS,OUTPUTS,COMMANDS)
+LAYOUT_SETTINGS = FLOORPLAN_CORE FLOORPLAN_UTILIZATION PAD_ORIGIN PLACE_DENSITY SPARE_PITCH SPARE_EDGE_CLEARANCE \
+	PIN_ORDER
 define stage
-	@hash=$$({ sha256sum $(2); echo '$(subst ',,$(4))'; } | sha256sum | cut -c1-64); \
+	@hash=$$({ sha256sum $(2); echo '$(subst ',,$(4))'; printenv $(LAYOUT_SETTINGS); } | sha256sum | cut -c1-64); \
 	stamp=$(BUILD)/.$(1).sha256; \
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ] && ls $(3) > /dev/null 2>&1; then \
 		echo "$(1): inputs unchanged, kept"; \
@@ -117,7 +132,7 @@ synth: build-folder
 	@grep -h "^cells\|^registers\|^area" $(BUILD)/1_synth_results.rpt | tr '\n' ' '; echo
 
 floorplan: synth
-	$(call stage,floorplan,$(BUILD)/1_synth.v $(KIT_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl $(SDC_FILES) $(PIN_ABSTRACT),\
+	$(call stage,floorplan,$(BUILD)/1_synth.v $(KIT_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl $(SDC_FILES) $(PIN_ABSTRACT) $(PIN_ORDER),\
 		$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def,\
 		NETLIST=$(BUILD)/1_synth.v $(call LAYOUT,flow/floorplan.tcl,$(LOGS)/2_1_floorplan.log) && \
 		$(call LAYOUT,flow/scan_swap.tcl,$(LOGS)/2_2_scan_swap.log) && \
@@ -210,6 +225,7 @@ SIGNOFF_ARGS ?=
 include tb/proofs/proofs.mk
 include eco/eco.mk
 include grade/grade.mk
+include compact/compact.mk
 signoff: build-folder
 	$(MAKE) clean
 	$(MAKE) eco-views eco-synth eco-equivalence
@@ -220,15 +236,17 @@ signoff: build-folder
 	exit $$status
 
 # Supply feeds of the sign-off configuration, from the floorplan's M9 straps and the pad rule.
+FEEDS_OPTIONS = $(if $(PAD_ORIGIN),--pad-origin $(word 1,$(PAD_ORIGIN))$(comma)$(word 2,$(PAD_ORIGIN)))
 power-feeds: floorplan
-	python3 flow/power_feeds.py $(BUILD)/2_floorplan.def --out signoff/$(DESIGN).feeds.toml
+	python3 flow/power_feeds.py $(BUILD)/2_floorplan.def $(FEEDS_OPTIONS) --out $(FEEDS)
 
 check-feeds: floorplan
-	python3 flow/power_feeds.py $(BUILD)/2_floorplan.def --check signoff/$(DESIGN).feeds.toml
+	python3 flow/power_feeds.py $(BUILD)/2_floorplan.def $(FEEDS_OPTIONS) --check $(FEEDS)
 
-# The feeds check must fail on the feeds of the N_MATCH 3 die.
+# The feeds check must fail on the feeds of another die.
+FEEDS_SELFTEST_CASE ?= tests/cases/power/feeds_old_die.toml
 check-feeds-selftest: floorplan
-	@if python3 flow/power_feeds.py $(BUILD)/2_floorplan.def --check tests/cases/power/feeds_old_die.toml \
+	@if python3 flow/power_feeds.py $(BUILD)/2_floorplan.def $(FEEDS_OPTIONS) --check $(FEEDS_SELFTEST_CASE) \
 		> $(REPORTS)/check_feeds_selftest.rpt; then \
 		echo "check-feeds passed the feeds of another die"; exit 1; \
 	fi
@@ -238,27 +256,28 @@ check-feeds-selftest: floorplan
 # Early static IR drop at the slow corner on the placed cells, fed at the sign-off feeds.
 ir-estimate: place
 	$(call stage,ir_estimate,$(BUILD)/3_place.odb $(KIT_SCRIPTS) flow/ir_estimate.tcl $(FLOW_SDC) \
-		signoff/$(DESIGN).feeds.toml $(LIMITS),\
+		$(FEEDS) $(LIMITS),\
 		$(REPORTS)/2_5_ir_estimate.rpt,\
 		$(call LAYOUT,flow/ir_estimate.tcl,$(LOGS)/2_5_ir_estimate.log))
 	@cat $(REPORTS)/2_5_ir_estimate.rpt
 
+FLOORPLAN_TARGET_PCT ?= 54.0
 check-floorplan: place
-	python3 flow/check_floorplan.py --limits $(LIMITS) \
+	python3 flow/check_floorplan.py --limits $(LIMITS) --utilization $(FLOORPLAN_TARGET_PCT) \
 		--floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_place.def \
 		--place-script flow/place.tcl --report $(REPORTS)/check_floorplan.rpt
 
 # The floorplan check must fail on a place script that routes signals on M8, and on a spare
 # gate whose output drives a net.
 check-floorplan-selftest: place
-	@if python3 flow/check_floorplan.py --limits $(LIMITS) \
+	@if python3 flow/check_floorplan.py --limits $(LIMITS) --utilization $(FLOORPLAN_TARGET_PCT) \
 		--floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_place.def \
 		--place-script tests/cases/place_signals_to_m8.tcl > $(REPORTS)/check_floorplan_selftest.rpt; then \
 		echo "check-floorplan passed a place script with signals on M8"; exit 1; \
 	fi
 	@grep -q "^FAIL signal routing layers M2-M8" $(REPORTS)/check_floorplan_selftest.rpt
 	@sed -f tests/cases/spares/spare_output_loaded.sed $(BUILD)/3_place.def > $(REPORTS)/check_floorplan_spare_output.def
-	@if python3 flow/check_floorplan.py --limits $(LIMITS) \
+	@if python3 flow/check_floorplan.py --limits $(LIMITS) --utilization $(FLOORPLAN_TARGET_PCT) \
 		--floorplan $(BUILD)/2_floorplan.def --placed $(REPORTS)/check_floorplan_spare_output.def \
 		--place-script flow/place.tcl >> $(REPORTS)/check_floorplan_selftest.rpt; then \
 		echo "check-floorplan passed a spare gate whose output drives a net"; exit 1; \
