@@ -207,7 +207,7 @@ def pads(rule, rail, width, height):
 
 
 # CHECKS
-def check(lef_path, def_path, interface_path, integration_path):
+def check(lef_path, def_path, interface_path, integration_path, pad_origin=None):
     misses = []
     macros = read_lef(lef_path)
     if len(macros) != 1:
@@ -268,6 +268,10 @@ def check(lef_path, def_path, interface_path, integration_path):
 
     # SUPPLY PINS
     rule = read_pads(integration_path)
+    if pad_origin:
+        offset = rule["VSS"][0] - rule["VDD"][0]
+        rule["VDD"] = pad_origin
+        rule["VSS"] = (pad_origin[0] + offset, pad_origin[1])
     supply = {}
     for rail, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         pin = macro["pins"].get(rail)
@@ -317,9 +321,14 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--integration", default="doc/integration.rst")
+    parser.add_argument("--pad-origin", metavar="X,Y",
+                        help="a derivative's VDD pad centre from the die's lower left corner, um; the rest of the rule stands")
     arguments = parser.parse_args()
     try:
-        passed = check(arguments.lef, arguments.def_file, arguments.interface, arguments.integration)
+        origin = tuple(float(value) for value in arguments.pad_origin.split(",")) if arguments.pad_origin else None
+        if origin is not None and len(origin) != 2:
+            raise ValueError(f"--pad-origin {arguments.pad_origin} is not X,Y")
+        passed = check(arguments.lef, arguments.def_file, arguments.interface, arguments.integration, origin)
     except (OSError, ValueError, Unreadable) as error:
         print(f"abstract: cannot check: {error}")
         return 2

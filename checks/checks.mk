@@ -230,7 +230,7 @@ ABSTRACT_TIMING = $(CHECKS_OUT)/abstract_timing
 
 check-abstract:
 	@mkdir -p $(CHECKS_OUT); rm -f $(CHECKS_OUT)/abstract.rpt; status=0; \
-	timeout $(CHECK_TIMEOUT) python3 checks/abstract.py --lef $(CHECK_ABSTRACT) --def $(CHECK_DEF) \
+	timeout $(CHECK_TIMEOUT) python3 checks/abstract.py --lef $(CHECK_ABSTRACT) --def $(CHECK_DEF) $(PAD_ORIGIN_OPTION) \
 		> $(CHECKS_OUT)/abstract.log 2>&1 || status=1; \
 	cat $(CHECKS_OUT)/abstract.log >> $(CHECKS_OUT)/abstract.rpt; \
 	$(call verdict,abstract,status)
