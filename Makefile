@@ -53,9 +53,10 @@ all: ci-flow
 # Landing checks: the sign-off checks that need only the sources, the flow through placement,
 # equivalence, the floorplan and feed checks, the early sign-off on the placed layout, the
 # proofs and the four-state bench with their self-tests, for release 1.1's sources, the patched
-# copy of release 1.2 and the 1,200 MHz grade. They run in six lanes side by side, each lane one
-# make after another, and every lane's log is printed once all have ended.
-CI_LANES = release-sources eco-sources grade-sources release-flow grade-flow proofs
+# copy of release 1.2, the 1,200 MHz grade and the compact derivative. They run in seven lanes
+# side by side, each lane one make after another, and every lane's log is printed once all
+# have ended.
+CI_LANES = release-sources eco-sources grade-sources release-flow grade-flow compact-flow proofs
 CI_LOGS = build/ci
 CI_SIGNOFF_JOBS = 4
 .PHONY: $(addprefix ci-,$(CI_LANES))
@@ -63,15 +64,18 @@ ci-release-sources: signoff-sources
 ci-eco-sources: eco-signoff-sources
 ci-grade-sources: grade-signoff-sources
 ci-release-flow: ci-flow check-base-place check-base-place-selftest signoff-early eco-cones-selftest
-ci-grade-flow: grade-place grade-check-floorplan grade-check-floorplan-selftest grade-ir-estimate grade-equivalence \
-	grade-signoff-early
+ci-grade-flow: grade-place check-grade-place check-grade-place-selftest grade-check-floorplan \
+	grade-check-floorplan-selftest grade-ir-estimate grade-equivalence grade-signoff-early
+ci-compact-flow: compact-place compact-check-floorplan compact-check-floorplan-selftest check-abstract-order \
+	check-abstract-order-selftest compact-check-feeds compact-check-feeds-selftest compact-ir-estimate \
+	compact-equivalence compact-signoff-early compact-signoff-lock compact-design-check compact-design-check-selftest
 ci-proofs: proofs proofs-selftest bench-selftest bench-four-state bench-four-state-selftest eco-proofs \
 	eco-proofs-selftest eco-bench-selftest eco-bench-four-state eco-bench-four-state-selftest eco-mutant-tests \
 	eco-mutant-proofs eco-mutant-proofs-selftest check-grade-abstract check-grade-abstract-selftest \
 	grade-bench-four-state grade-bench-four-state-selftest
 
 ci: build-folder
-	$(MAKE) --no-print-directory eco-sources grade-sources
+	$(MAKE) --no-print-directory eco-sources grade-sources compact-sources
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); start=$$(date +%s); pids=""; \
 	for lane in $(CI_LANES); do \
 		( lane_start=$$(date +%s); \
@@ -217,8 +221,8 @@ handoff: views
 
 # Sign-off rebuilds every stage from the sources, release 1.1's layout and the metal-only change
 # of release 1.2 on it, runs the sign-off command on the patched layout in both modes and at both
-# corners, and then the project's own checks on it. The 1,200 MHz grade follows, from a build of
-# its own. Their failures count too.
+# corners, and then the project's own checks on it. The 1,200 MHz grade and the compact derivative
+# follow, each from a build of its own. Their failures count too.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 -include checks/checks.mk
@@ -233,20 +237,21 @@ signoff: build-folder
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_eco || status=1; \
 	if [ -f checks/checks.mk ]; then $(MAKE) own-checks $(ECO_CHECK_INPUTS) || status=1; fi; \
 	$(MAKE) grade-signoff || status=1; \
+	$(MAKE) compact-signoff || status=1; \
 	exit $$status
 
 # Supply feeds of the sign-off configuration, from the floorplan's M9 straps and the pad rule.
-FEEDS_OPTIONS = $(if $(PAD_ORIGIN),--pad-origin $(word 1,$(PAD_ORIGIN))$(comma)$(word 2,$(PAD_ORIGIN)))
+PAD_ORIGIN_OPTION = $(if $(PAD_ORIGIN),--pad-origin $(word 1,$(PAD_ORIGIN))$(comma)$(word 2,$(PAD_ORIGIN)))
 power-feeds: floorplan
-	python3 flow/power_feeds.py $(BUILD)/2_floorplan.def $(FEEDS_OPTIONS) --out $(FEEDS)
+	python3 flow/power_feeds.py $(BUILD)/2_floorplan.def $(PAD_ORIGIN_OPTION) --out $(FEEDS)
 
 check-feeds: floorplan
-	python3 flow/power_feeds.py $(BUILD)/2_floorplan.def $(FEEDS_OPTIONS) --check $(FEEDS)
+	python3 flow/power_feeds.py $(BUILD)/2_floorplan.def $(PAD_ORIGIN_OPTION) --check $(FEEDS)
 
 # The feeds check must fail on the feeds of another die.
 FEEDS_SELFTEST_CASE ?= tests/cases/power/feeds_old_die.toml
 check-feeds-selftest: floorplan
-	@if python3 flow/power_feeds.py $(BUILD)/2_floorplan.def $(FEEDS_OPTIONS) --check $(FEEDS_SELFTEST_CASE) \
+	@if python3 flow/power_feeds.py $(BUILD)/2_floorplan.def $(PAD_ORIGIN_OPTION) --check $(FEEDS_SELFTEST_CASE) \
 		> $(REPORTS)/check_feeds_selftest.rpt; then \
 		echo "check-feeds passed the feeds of another die"; exit 1; \
 	fi

@@ -15,3 +15,6 @@ export SPARE_EDGE_CLEARANCE = 17.0
 
 # Every signal pin on release 1.2's edge, in its order, layer and size
 export PIN_ORDER = views/$(DESIGN).lef
+
+# The feeds check must fail on release 1.2's feeds, whose points lie off this die.
+FEEDS_SELFTEST_CASE = signoff/$(DESIGN).feeds.toml

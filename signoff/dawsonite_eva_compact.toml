@@ -24,3 +24,23 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# HAND-OFF VIEWS
+# The committed abstract, spare-cell list, hold report, timing models and hand-off constraints of
+# the derivative, copied by make compact-handoff, must equal the ones that make builds from its
+# layout.
+[[rebuilt]]
+committed = "views/compact/*.lef"
+built = "$build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/compact/*.lib"
+built = "$build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/compact/*.sdc"
+built = "$build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/compact/*.tsv"
+built = "$build/views/*.tsv"
