@@ -6,7 +6,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and again later from the plan alone. Row 18 was found by the bench and reviewed
 the same way, because its fix changes the merge tree. Row 19 is the register port's change of
 release 1.2, and row 20 was found by its handshake proof. Rows 21 to 25 come from the review of
-the 1,200 MHz grade's plan, before its first run. Each row is
+the 1,200 MHz grade's plan, before its first run. Rows 26 to 30 come from the review of the
+compact derivative's plan, before its first run. Each row is
 a case that failed the plan as it stood, the fix that the specification now
 carries, and the bench run or layout check that covers it. Run names are the
 bench's plusargs (``test=NAME``).
@@ -95,6 +96,27 @@ bench's plusargs (``test=NAME``).
        run with an open item fails, and without ``--release`` a layout            for both configurations. A grade that misses after three
        that meets 1,140 MHz would ship as 1,200 MHz.                              attempts stays on main with the clock that its worst path
                                                                                   supports.
+26     The die-area goal was derived from the RTL freeze's scan         high      The outline is fixed at a core of 178.470 x 118.800 um. The     sign-off goals
+       netlist. Deriving the outline again from a new synthesis, which            floorplan check judges a new netlist at 65% within its band of  (``die_area_um2``), make
+       is 89 um2 larger for the 1,200 MHz grade's, gives a 179.60 um              2 points.                                                       compact-check-floorplan
+       core and a 22,645 um2 die, over the 22,550 um2 goal.
+27     On the smaller die the cluster's pad rule leaves the top VDD     high      The derivative states its place on the pad grid, generates its  make compact-check-feeds
+       and VSS row covering 6 um and drops the east VSS column (15 VSS            own feeds file, runs make compact-check-feeds in its landing    and its self-test, make
+       pads to 12), at the same power on 16% less area. The feeds file            lane and reads the early IR estimate before the first routed    compact-ir-estimate,
+       shared with release 1.2 holds points off the new die.                      run.                                                            sign-off ir
+28     The released 1,200 MHz grade was guarded only by a placement     medium    make signoff holds the grade's final DEF to the hash of a       make check-grade-final and
+       hash and its figures, and sign-off's record lets figures move              build of release 1.3's commit, seen failing on a moved cell,    check-grade-place, with
+       by 2%, so a change to a shared routing script would reroute the            beside the placement hash in the landing checks.                their self-tests
+       released grade unnoticed.
+29     If 65% does not close, leaving the derivative inside make        high      In that case the derivative's sign-off moves to a target of     release run
+       signoff with pending rows makes every later release run fail,              its own outside make signoff.
+       since ``--release`` allows nothing open.
+30     The power hand-off would have said that the macros' share came   medium    The macro share is stated as the model's part plus the added    integration notes, Power
+       from the register-file models, but sign-off adds each macro's              26.4 mW (29.7 mW for the grade), with figures from the
+       ``macro_mw`` on top of the model's power. A cluster reading it             ``--record`` run that the release run repeats.
+       would add 26.4 mW per block again (317 mW over twelve blocks),
+       and a release commit cannot hold figures from a run made on
+       itself.
 =====  ===============================================================  ========  ==============================================================  ===========================
 
 Lesser points taken into the specification without a row: pairs may be

@@ -1027,3 +1027,268 @@ it with two delay cells of about 100 ps at SS. Its setup slack at SS is then
 so the two checks leave it little room either way. A trial that padded
 hold with buffers alone (run 18) gained nothing there and doubled the hold
 cells, so the grade keeps the HB delay cells.
+
+Compact derivative
+==================
+
+The compact derivative is release 1.2's RTL (``rtl/`` with the patch set in
+``eco/``, unchanged) laid out again at 1,066 MHz in a 3:2 outline sized for
+65% utilization at the floorplan, for clusters with a denser floorplan. It
+keeps release 1.2's cell name, port list, clocks, port budgets and macro
+power, and every signal pin stays on release 1.2's edge, in its order along
+that edge, on its layer and at its size.
+
+The flow runs as ``make COMPACT=1 <stage>`` (or ``make compact-<stage>``)
+into ``build/dawsonite_eva_compact`` with the settings of
+``compact/settings.mk``, and sign-off reads
+``signoff/dawsonite_eva_compact.toml``. Its limits are release 1.2's but for
+the die area, at most 22,550 um2. The design file and sources equal release
+1.2's patched copy but for their folder (``make compact-design-check``).
+The derivative's first run is run 21.
+
+Outline
+-------
+
+The outline is derived from the scan netlist at the RTL freeze, as in
+Floorplan:
+
+.. code-block:: text
+
+   core     (8,912 + 4,869) / 0.65 = 21,202 um2
+   height   sqrt(21,202 / 1.5) = 118.9 um, rounded to 55 steps of 2.16 um = 118.8 um
+   width    21,202 / 118.8 = 178.46 um, rounded to the site = 178.470 um (3,305 sites)
+   die      core + 2 x 2.16 um = 182.790 x 123.120 um, core from (2.16, 2.16) um
+
+============================  ====================  ====================
+figure                        release 1.2           compact derivative
+============================  ====================  ====================
+die                           201.258 x 133.920 um  182.790 x 123.120 um
+die area                      26,952 um2            22,505 um2 (16.5% less)
+core area                     25,523 um2            21,202 um2 (16.9% less)
+utilization at the floorplan  54%                   65%
+die area limit                26,953 um2            22,550 um2
+============================  ====================  ====================
+
+The outline is fixed at these figures, as release 1.1's was, and is not
+derived again from a new synthesis. The limit leaves 45 um2 of rounding,
+which a netlist 28 um2 larger than the freeze's would use up. The 1,200 MHz
+grade's synthesis is 89 um2 larger and would derive a core 179.604 um wide
+and a die of 22,645 um2. The floorplan script only reports what a netlist
+would derive, and the floorplan check holds the utilization at 65% within
+2 points. Run 21's netlist is 12 um2 larger and fills the core to 65.1%.
+
+Floorplan
+---------
+
+The macros are placed by the rules of Tiles in the smaller core. The tiles
+narrow with the width, while the macros, their keep-outs and the 28 um
+queue bands stay as they are.
+
+=======================================  =====================  =====================
+figure                                   release 1.2            compact derivative
+=======================================  =====================  =====================
+queue tile, one eighth of the core       24.62 um               22.31 um
+between the two macros of a double tile  32.41 um               27.77 um
+centre band between the macros           73.6 um                62.8 um
+counter macros                           y 49.68 to 83.28 um    y 45.36 to 78.96 um
+matcher tiles, start and width           x 112.94 um, 15.39 um  x 102.55 um, 13.94 um
+trigger tile                             x 174.48 um            x 158.32 um
+channel between counter macros           7.03 um                5.57 to 5.63 um
+rows between their keep-outs             2.48 um                1.03 to 1.08 um
+=======================================  =====================  =====================
+
+The north band's macros sit at y 92.96 to 120.96 um. The channels between
+the counter macros stay wider than 5.4 um and get no soft blockage. The
+core's loss of 4,321 um2 all comes out of the free area, which shrinks by
+20.9%. The centre band loses all of the height and gives 3,287 um2 (24.6%
+of its free area), and each queue band 517 um2 (14.2%).
+
+Routing
+-------
+
+We scaled release 1.2's first global route to the smaller core. The wire
+length goes with the linear size (0.911), the supply of M2 to M4, which the
+macros obstruct, with the free area (0.791) and that of M5 to M7 with the
+core area (0.831). The routed wire length would fall from 544,022 um to
+about 496,000 um (estimate). The table gives release 1.2's figures by layer
+and the derivative's usage.
+
+=====  ===========  =========  =======  =====  ====================
+layer  direction    supply     demand   usage  derivative (estimate)
+=====  ===========  =========  =======  =====  ====================
+M2     east-west    496,058    92,794   18.7%  21.6%
+M3     north-south  762,763    235,955  30.9%  35.7%
+M4     east-west    575,138    218,912  38.1%  43.9%
+M5     north-south  649,087    163,301  25.2%  27.6%
+M6     east-west    423,416    164,770  38.9%  42.7%
+M7     north-south  442,366    117,142  26.5%  29.1%
+all                 3,348,828  992,874  29.7%  33.4%
+=====  ===========  =========  =======  =====  ====================
+
+M4 and M6 are the tight layers. They run east-west along the wide side,
+where the merge tree, the event broadcast and the time buses cross the
+core, and M6 also carries the clock nets at double spacing and the supply
+straps. Run 21's first global route read 35.1% in all, with M6 at 44.7% and
+M4 at 42.3%, since its demand fell by 4.5% and not by the 8.9% assumed.
+
+Placement density
+-----------------
+
+The placement target density stays at 0.65. In release 1.1 the standard
+cells grew by 1,151 um2 (12.9%) after the floorplan, 361 um2 of it hold
+cells, 191 um2 spares and about 160 um2 clock buffers. We expect the same
+growth with 16 um2 more of spares. Shares are of the free area.
+
+=====================================  =================  ============================
+figure                                 release 1.2        compact derivative
+=====================================  =================  ============================
+free area (core less macros)           20,654 um2         16,333 um2
+standard cells at the floorplan        8,912 um2, 43.1%   8,912 um2, 54.6%
+placer's utilization, first placement  47.9%              62% (estimate)
+standard cells, final layout           10,063 um2, 48.7%  10,080 um2, 61.7% (estimate)
+=====================================  =================  ============================
+
+Release 1.2's placer worked well under the target. The centre band held
+7,902 um2 of the placed cells (59%), the queue bands 20% and 27%, and the
+12 um strips along the north and south edges 2%. The derivative's placer
+works within 3 points of the target and must spread the logic almost
+evenly. At 0.65 the centre band holds at most 6,555 um2, so about
+1,350 um2 of its logic moves into the queue bands, which then reach about
+half their free area (estimate), and the port strips take logic as well.
+
+Clock trees and time base
+-------------------------
+
+The trees keep the structure and targets of Clock trees, with the clock
+pins at the middle of the south and north edges (x 91.40 um) and each mux
+at the centre of its registers.
+
+=====================================  ===================  ===================
+distance                               release 1.2          compact derivative
+=====================================  ===================  ===================
+core centre to a core corner           163.3 um             148.6 um
+west edge to the farthest ingress pin  188.6 um             171.3 um
+``time_gray`` pins                     y 66.25 to 70.00 um  y 61.26 to 65.00 um
+=====================================  ===================  ===================
+
+The longest path from a mux to a register is 9% shorter, so we expect the
+latest arrivals a few picoseconds earlier and skews near release 1.2's,
+33.2 ps on uclk and 8.7 ps on evclk (estimate). The ``time_gray`` pins keep
+their pitch at the middle of the west edge, so the bit-to-bit skew should
+stay near 37.6 and 50.1 ps (estimate). The time buses to the ingress units
+and the queues' floors end 9% nearer the west edge.
+
+Supply and IR drop
+------------------
+
+On the derivative's die the cluster's pad rule (integration notes, Power)
+would leave the top row of pads covering only 6 um and drop the east VSS
+column, 12 VSS pads in place of 15. The derivative therefore states its own
+place on the pad grid. VDD pads are centred at (3.9 + 50i, 11.56 + 50j) um
+from its lower left corner, with VSS pads 25 um east of them as before:
+
+- three rows at y 11.56, 61.56 and 111.56 um, the outer two over the queue
+  bands (pads from 3.56 to 19.56 um and from 103.56 to 119.56 um),
+- eight columns at x 3.9 + 25k um, four for each rail, centred on the die in
+  both directions, the two edge columns covering 11.9 of their 16 um.
+
+The cluster then puts the die's lower left corner at (21.1 + 50i,
+13.44 + 50j) um on its pad grid. The 12 VDD and 12 VSS pads give 126 feed
+points on each rail (144 and 135 in release 1.2), which
+``flow/power_feeds.py --pad-origin`` writes into
+``signoff/dawsonite_eva_compact.feeds.toml`` and
+``make compact-check-feeds`` checks. The register files draw the same
+26.4 mW on 16.5% less area.
+
+===================================  ======  ======  =====  =====
+source                               layout  corner  VDD    VSS
+===================================  ======  ======  =====  =====
+release 1.1, estimate at e34eb2d     placed  SS      2.46%  2.70%
+release 1.1, run 7, sign-off         routed  TT      1.65%  1.40%
+compact derivative, run 21 estimate  placed  SS      2.46%  3.03%
+===================================  ======  ======  =====  =====
+
+The worst VSS node is at core 0's queue macro in the north-west corner,
+about 22 um west of the nearest VSS column, 0.03 points over the limit.
+Release 1.1's routed layout read two thirds of its estimate on VDD and half
+on VSS, which would put the derivative near 1.6% on each rail (estimate),
+though the two are not directly comparable. Sign-off's ``ir`` is the first
+figure we read on the first routed run.
+
+Port budgets
+------------
+
+The budgets of Port timing are unchanged. The pins stay at the edge of the
+logic that they serve, so the distance from a pin to its first register
+changes little. The table gives release 1.2's worst port paths at SS in
+the flow's timing of its routed layout, and the share of the block's part
+that they use, derate included.
+
+===========================  ============  ===========  ===========  ======
+ports                        chip's share  block keeps  worst slack  in use
+===========================  ============  ===========  ===========  ======
+``ev_data``, ``ev_valid``    625 ps        529 ps       +378.5 ps    32%
+``ev_credit``                625 ps        529 ps       +385.4 ps    31%
+``trig_ack``                 610 ps        251 ps       +95.2 ps     64%
+``trig_*`` out               610 ps        251 ps       +113.4 ps    57%
+``reg_*`` in                 2.25 ns       2.45 ns      +2,188.5 ps  15%
+``reg_*`` out                2.25 ns       2.45 ns      +2,352.7 ps  9%
+===========================  ============  ===========  ===========  ======
+
+We expect the derivative's port paths within a few picoseconds of these
+(estimate), with the trigger inputs still the tightest.
+
+Spare cells
+-----------
+
+The islands keep the contents and pitch of Spare cells, since the pitch
+follows from the patch net's length and not from the outline. Every spare
+is free, because release 1.2's change is in the netlist from synthesis.
+
+=================================  ========================  ==========================
+figure                             release 1.2               compact derivative
+=================================  ========================  ==========================
+tiles                              11 x 7 of 17.9 x 18.5 um  10 x 7 of 17.85 x 16.97 um
+islands                            60                        64 (run 21)
+cells                              1,692, 190.5 um2          1,818, about 206 um2 (run 21)
+spare flops, uclk, evclk and rclk  55, 10 and 1              62, 14 and 1 (run 21)
+=================================  ========================  ==========================
+
+In release 1.2 the 15% rule left the 12 um port strips without islands. At
+65% the strips hold logic, so an island starts at least 17 um from the north
+and south edges (``SPARE_EDGE_CLEARANCE``). With up to 5 um for its spread,
+no spare then comes within 12 um of them, as the floorplan check requires.
+
+Pins
+----
+
+The pin script keeps each signal pin's edge, order, layer and size from
+release 1.2's abstract (``PIN_ORDER``), scales its place along the edge with
+the core and sets it on the nearest track, at least two tracks from the pin
+before it. ``make check-abstract-order`` compares the result with the
+abstract.
+
+=====================  ====================  ====================
+pins                   release 1.2           compact derivative
+=====================  ====================  ====================
+``ev_*``               x 12.59 to 188.56 um  x 11.63 to 171.28 um
+west edge              y 32.17 to 101.68 um  y 29.68 to 93.47 um
+``trig_*``, east edge  y 88.14 to 101.68 um  y 80.99 to 93.47 um
+=====================  ====================  ====================
+
+The west and east ranges now reach 2.5 um past the centre band. Sixteen
+``scan_in`` pins stand level with the macros of cores 0 and 8 or their
+keep-outs, and 13 ``trig_record`` pins with core 7's. Their wires cannot
+run inwards on M4 across the macro, which obstructs M1 to M4.
+
+What is tight
+-------------
+
+- VSS at the west queue macros, 3.03% in the estimate.
+- The queue bands, which must also take the ingress inputs' hold cells
+  (207 um2 of release 1.2's 361 um2).
+- The trigger acknowledge paths, with 83 ps of hold buffers for shift mode
+  in a trigger tile 22.31 um wide.
+- The matchers' paths, among them release 1.2's worst uclk path (M2
+  difference, +38.2 ps at sign-off), in tiles now 13.94 um wide.
+- M4 and M6, at about 44% and 43% (estimate).
