@@ -294,6 +294,11 @@ equivalence tools named in `tools/README.rst`, which also says which tool runs e
   4.5 ps at SS (run 17). Shift mode times that input with a minimum delay of 0, so hold
   repair pads it with delay cells that take about 100 ps at SS, and its hold slack in shift
   mode at FF was 8.2 ps in run 16. Padding with buffers alone gained nothing there (run 18).
+  The scan flop (SDFH) carries a hold check on D without a condition, beside the two that
+  hold only with SE low, so the scan enable's case analysis leaves it in shift mode, and
+  sign-off keeps every clocked port's hold check with no blanket exception. The check
+  stands; what moves it is the acknowledge registers' clock arrival in shift, about 12 ps
+  behind scan_clk's mean, against 11 ps ahead of uclk's mean in functional mode.
 - The handshake proofs and the bench self-tests on release 1.1's acknowledge run at release
   1.2's clock ratio only; the proofs assume rclk at least two uclk cycles long, which holds
   for both grades. The whole bench list runs at 833.333 ps in sign-off's two-state simulator
