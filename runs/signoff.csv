@@ -31,6 +31,22 @@ dawsonite_eva_1200,setup_slack_ns,0.004522
 dawsonite_eva_1200,synth_cells,52064
 dawsonite_eva_1200,timed_endpoints,62014
 dawsonite_eva_1200,wire_length_um,551620
+dawsonite_eva_compact,bench_merged_per_kcycle,1000
+dawsonite_eva_compact,bench_workload_window_end_ns,4373
+dawsonite_eva_compact,bench_workload_window_start_ns,2048
+dawsonite_eva_compact,cell_area_um2,10047.5
+dawsonite_eva_compact,core_area_um2,21202.2
+dawsonite_eva_compact,die_area_um2,22505.1
+dawsonite_eva_compact,excepted_endpoints,2078
+dawsonite_eva_compact,exceptions,17
+dawsonite_eva_compact,hold_slack_ns,0.008698
+dawsonite_eva_compact,max_delays_ns,0.9375
+dawsonite_eva_compact,period_ns,0.9375
+dawsonite_eva_compact,power_mw,153.433
+dawsonite_eva_compact,setup_slack_ns,0.049088
+dawsonite_eva_compact,synth_cells,51319
+dawsonite_eva_compact,timed_endpoints,62014
+dawsonite_eva_compact,wire_length_um,523601
 dawsonite_eva_eco,bench_merged_per_kcycle,1000
 dawsonite_eva_eco,bench_workload_window_end_ns,4373
 dawsonite_eva_eco,bench_workload_window_start_ns,2048
