@@ -170,6 +170,30 @@ budgeted separately. The figures of each run are in the block specification,
 section Power grid. Every IR figure rests on the register files' typical
 views and the specification's macro power, and is an estimate.
 
+Block power
+-----------
+
+Sign-off measures the block's power at TT in functional mode, with every
+pin's activity from the bench's sustained workload (``test=workload``, all
+16 queues full, one merged event per uclk cycle). The figures are from the
+``--record`` runs that the release run of each layout repeats.
+
+=======================  =========  =========  ==========  =============  ===========  =========  =========
+layout                   run        clock      sequential  combinational  macro        total      leakage
+=======================  =========  =========  ==========  =============  ===========  =========  =========
+release 1.2, 1,066 MHz   19 and 20  6.4 mW     12.8 mW     1.9 mW         132.3 mW     153.4 mW   2.7 mW
+1,200 MHz grade          19 and 20  7.1 mW     14.0 mW     2.1 mW         144.2 mW     167.4 mW   2.7 mW
+compact derivative       22         6.4 mW     12.8 mW     1.9 mW         132.3 mW     153.4 mW   2.7 mW
+=======================  =========  =========  ==========  =============  ===========  =========  =========
+
+The four groups add up to the total, and leakage is part of them. The macro
+group is the register files' own models (105.9 mW, and 114.5 mW in the
+grade) plus the specification's macro power, which sign-off adds on top of
+them: 26.4 mW (1.2 mW for each 64x64 and 1.8 mW for each 128x64 file), and
+29.7 mW in the grade. The totals therefore already hold the specification's
+macro power, and the cluster must not add it again. The register files'
+models are typical-only, so their part and the totals are estimates.
+
 Scan
 ====
 
@@ -408,6 +432,84 @@ The grade's hold report, ``dawsonite_eva_hold.tsv`` in ``views/1200/``,
 splits the hold cells by class, by clock domain and by register file, as the
 Hold buffers section does for release 1.2. In run 17 they take 3.62% of the
 standard-cell area.
+
+Compact derivative
+==================
+
+The compact derivative is the same block for a cluster with a denser
+floorplan. It is release 1.2's RTL at 1,066 MHz laid out again in a smaller
+outline of 182.790 x 123.120 um (22,505 um2, 16.5% less than release 1.2's
+die), at 65% utilization at the floorplan. Its clocks, port budgets, macro
+power and limits are release 1.2's but for the die area. It does not fit
+release 1.2's slot: the parent's floorplan gives it a slot 18.468 um
+narrower and 10.8 um lower, with the same neighbours on the same sides. Its
+views carry the same cell name and are committed in ``views/compact/``.
+
+Every signal pin stays on release 1.2's edge, in release 1.2's order along
+it, on the same layer and at the same size. The places along each edge are
+release 1.2's scaled with the core and set on the track grid, so the parent
+routes to each core, the distributor and the configuration bus as before,
+only with shorter spans. The project's own check compares the abstract with
+release 1.2's in edge, order, layer and size (``make check-abstract-order``).
+
+==========================================  =====  ===================================
+pins                                        edge   place
+==========================================  =====  ===================================
+``ev_*`` of cores 0 to 7 and 8 to 15        north  x 11.63 to 171.28 um, per core
+                                            south  as in release 1.2, scaled
+``evclk``                                   north  x 91.40 um, the middle of the edge
+``uclk``                                    south  x 91.40 um, the middle of the edge
+``time_gray``                               west   in bit order, y 61.26 to 65.00 um
+``reg_*``, resets, ``rclk``, ``scan_*``      west   y 29.68 to 93.47 um
+``trig_*``                                  east   y 80.99 to 93.47 um
+VDD, VSS                                    M9     the straps under the pads below
+==========================================  =====  ===================================
+
+The supply pads keep the cluster's rule of 16 x 16 um pads on a 50 um grid
+for each rail, with VSS 25 um east of VDD, but the block must sit at a stated
+place on that grid. Its VDD pads are centred at (3.9 + 50i, 11.56 + 50j) um
+from the die's lower left corner, so the parent puts that corner at
+(21.1 + 50i, 13.44 + 50j) um on its pad grid. This is a requirement on the
+parent. With release 1.2's place the top row of pads would cover only 6 um
+of the die and the east VSS column would fall off it. At the stated place
+three rows of pads stand over the south band, the centre band and the north
+band, and eight columns over the die, four for each rail, so 12 VDD and 12
+VSS pads land on the block. The two edge columns cover 11.9 um of their
+16 um. The sign-off feeds (``signoff/dawsonite_eva_compact.feeds.toml``,
+126 points on each rail) are generated from this place and checked in the
+landing checks (``make compact-check-feeds``).
+
+For the cluster, taking the derivative changes the following:
+
+- The slot, the pad grid place and the pin places above. The pin edges,
+  their order, layers and sizes are unchanged.
+- The clocks, the port budgets with their minimum input delays, the resets
+  and the scan chains are release 1.2's (Port timing, Scan).
+- The parent reads the timing models and hand-off constraints from
+  ``views/compact/`` and derates the block instance by 0.95 early and 1.05
+  late, as for release 1.2.
+- The macro power is release 1.2's, 26.4 mW in all, and the block's power is
+  in Block power above.
+
+The mean clock arrivals at the registers, which the port budgets count from,
+are sign-off's figures for the derivative's final layout (run 22):
+
+=============================  ====================  ====================
+clock                          mean arrival, SS      mean arrival, FF
+=============================  ====================  ====================
+``uclk``                       223.1 ps              140.3 ps
+``evclk``                      193.8 ps              124.5 ps
+``rclk``                       105.0 ps              66.8 ps
+``scan_clk``, shift mode       250.9 ps              150.3 ps
+=============================  ====================  ====================
+
+The static IR drop of run 22 is 1.73% (12.1 mV) of the 3% limit, an
+estimate since it rests on the register files' typical views and the
+specification's macro power. The hold report, ``dawsonite_eva_hold.tsv`` in
+``views/compact/``, splits the hold cells by class, by clock domain and by
+register file. In run 22 they take 3.17% of the standard-cell area. The
+spare-cell list in the same folder holds 1,818 spares in 64 islands, none of
+them used.
 
 Open items
 ==========
