@@ -1292,3 +1292,31 @@ What is tight
 - The matchers' paths, among them release 1.2's worst uclk path (M2
   difference, +38.2 ps at sign-off), in tiles now 13.94 um wide.
 - M4 and M6, at about 44% and 43% (estimate).
+
+Outcome
+-------
+
+The first run (run 21) met every target with the outline, pins, floorplan, pad grid place
+and spare settings above and release 1.1's flow otherwise unchanged, so no closure run
+followed. Run 22, the clean sign-off with ``--record``, repeated it:
+
+================================  ==================  ==================
+figure                            release 1.2         compact (run 22)
+================================  ==================  ==================
+setup, functional, SS             +38.2 ps            +49.1 ps
+hold, FF (worst mode)             +9.7 ps             +8.7 ps (shift)
+hold cells                        3.59%               3.17%
+SLVT share                        4.2%                3.7%
+uclk latest arrival, skew         261 ps, 33.2 ps     253 ps, 30.9 ps
+time-base skew, uclk and evclk    37.6 ps, 50.1 ps    36.9 ps, 47.0 ps
+static IR drop                    1.65%               1.73%
+standard cells, final             10,063 um2          10,048 um2
+utilization, final (sign-off)     59.0%               70.9%
+================================  ==================  ==================
+
+The denser placement shortened the matchers' paths, whose difference and bucket stage
+gained 20 ps at SS, and the worst setup path is now the counter store's read-modify-write
+loop. The trigger acknowledge registers sit within 4 ps of their clock's mean arrival in
+both modes (2.0 ps ahead in functional mode, 3.1 ps ahead in shift, at SS), so the shift
+hold padding on ``trig_ack`` leaves 110 ps of setup. The VSS estimate at the north-west queue
+macro came out at 1.73% routed. The run record is ``runs/010_compact_derivative.rst``.

@@ -29,6 +29,8 @@ run  commit                  stage reached               WNS uclk SS  WNS evclk 
 18   trial of 7bb1a44        1,200 MHz, route, dropped   +10.7 ps     met           0    +8.9 ps FF shift   n/a       0    15,304 (60%)  009_1200_grade.rst
 19   0873f2b                 both grades, SIGNOFF PASS   +4.5 ps      met           0    +9.1 ps FF shift   0         0    15,008 (59%)  009_1200_grade.rst
 20   0c99361                 release 1.3, SIGNOFF PASS   +4.5 ps      met           0    +9.1 ps FF shift   0         0    15,008 (59%)  009_1200_grade.rst
+21   f871777                 compact, sign-off, FAIL     +49.1 ps     met           0    +8.7 ps FF shift   not read  0    14,916 (70%)  010_compact_derivative.rst
+22   e2c4a91                 compact, SIGNOFF PASS       +49.1 ps     met           0    +8.7 ps FF shift   not read  0    14,916 (70%)  010_compact_derivative.rst
 ===  ======================  ==========================  ===========  ============  ===  =================  ========  ===  ============  =====================
 
 From run 3 on, WNS and hold are sign-off's figures on the extracted layout with propagated
@@ -38,4 +40,7 @@ on the layout is release 1.1's with the metal-only change, whose global route sa
 seven touched nets. Runs 16 to 20 are the 1,200 MHz grade, whose slack figures are at
 833.333 ps; runs 16 and 17 failed only in ``record`` (and run 16 in ``rebuilt``), and run 18
 is the flow's figure after the ECO stage, not sign-off's. Runs 19 and 20 signed off both grades,
-and their figures are the grade's; release 1.2's equal run 14's.
+and their figures are the grade's; release 1.2's equal run 14's. Runs 21 and 22 are the compact
+derivative at 1,066 MHz in its smaller outline; run 21 failed only in ``record``, which had no
+row for it yet. The global route after timing repair left its overflow unread; the first
+global route had four single-track edges over, and detailed routing ended clean.
