@@ -66,9 +66,10 @@ ci-grade-sources: grade-signoff-sources
 ci-release-flow: ci-flow check-base-place check-base-place-selftest signoff-early eco-cones-selftest
 ci-grade-flow: grade-place check-grade-place check-grade-place-selftest grade-check-floorplan \
 	grade-check-floorplan-selftest grade-ir-estimate grade-equivalence grade-signoff-early
-ci-compact-flow: compact-place compact-check-floorplan compact-check-floorplan-selftest check-abstract-order \
-	check-abstract-order-selftest compact-check-feeds compact-check-feeds-selftest compact-ir-estimate \
-	compact-equivalence compact-signoff-early compact-signoff-lock compact-design-check compact-design-check-selftest
+ci-compact-flow: compact-place check-compact-place check-compact-place-selftest compact-check-floorplan \
+	compact-check-floorplan-selftest check-abstract-order check-abstract-order-selftest compact-check-feeds \
+	compact-check-feeds-selftest compact-ir-estimate compact-equivalence compact-signoff-early compact-signoff-lock \
+	compact-design-check compact-design-check-selftest
 ci-proofs: proofs proofs-selftest bench-selftest bench-four-state bench-four-state-selftest eco-proofs \
 	eco-proofs-selftest eco-bench-selftest eco-bench-four-state eco-bench-four-state-selftest eco-mutant-tests \
 	eco-mutant-proofs eco-mutant-proofs-selftest check-grade-abstract check-grade-abstract-selftest \

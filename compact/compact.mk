@@ -94,12 +94,43 @@ compact-own-checks: compact-views
 	$(MAKE) --no-print-directory check-abstract-order ORDER_CANDIDATE=$(COMPACT_BUILD)/views/$(DESIGN).lef || status=1; \
 	exit $$status
 
-# Sign-off of the derivative: the layout, views and equivalence from the sources, then the
-# sign-off command and the project's own checks
+# Sign-off of the derivative: the layout, views and equivalence from the sources, then the final
+# DEF against release 1.4's, the sign-off command and the project's own checks
 compact-signoff: build-folder
 	rm -rf $(COMPACT_BUILD)
 	$(MAKE) --no-print-directory compact-hold-report compact-final-equivalence
 	status=0; \
+	$(MAKE) --no-print-directory check-compact-final || status=1; \
+	$(MAKE) --no-print-directory check-compact-final-selftest || status=1; \
 	signoff run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_compact || status=1; \
 	$(MAKE) --no-print-directory compact-own-checks || status=1; \
 	exit $$status
+
+# RELEASE 1.4'S LAYOUT
+# The derivative's placed and final DEFs must hash to those of its released build, as the
+# 1,200 MHz grade's must to release 1.3's, so that a shared script that moves it fails.
+COMPACT_PLACE_HASH = compact/compact_place.sha256
+COMPACT_FINAL_HASH = compact/compact_final.sha256
+COMPACT_PLACE_LAYOUT = release 1.4's compact placement
+COMPACT_FINAL_LAYOUT = release 1.4's compact final layout
+
+.PHONY: check-compact-place check-compact-place-selftest check-compact-place-record
+.PHONY: check-compact-final check-compact-final-selftest check-compact-final-record
+
+check-compact-place: compact-place
+	@$(call def_hash_check,check-compact-place,$(COMPACT_PLACE_HASH),$(COMPACT_BUILD)/3_place.def,$(COMPACT_PLACE_LAYOUT))
+
+check-compact-place-selftest: compact-place
+	$(call def_hash_selftest,check-compact-place,$(COMPACT_PLACE_HASH),$(COMPACT_BUILD)/3_place.def,$(COMPACT_PLACE_LAYOUT),$(GRADE_MOVED_CELL_CASE),$(COMPACT_BUILD)/reports)
+
+check-compact-place-record:
+	$(call def_hash_record,check-compact-place,$(COMPACT_PLACE_HASH),the compact derivative's placed DEF)
+
+check-compact-final: compact-finish
+	@$(call def_hash_check,check-compact-final,$(COMPACT_FINAL_HASH),$(COMPACT_BUILD)/6_final.def,$(COMPACT_FINAL_LAYOUT))
+
+check-compact-final-selftest: compact-finish
+	$(call def_hash_selftest,check-compact-final,$(COMPACT_FINAL_HASH),$(COMPACT_BUILD)/6_final.def,$(COMPACT_FINAL_LAYOUT),$(GRADE_MOVED_CELL_CASE),$(COMPACT_BUILD)/reports)
+
+check-compact-final-record:
+	$(call def_hash_record,check-compact-final,$(COMPACT_FINAL_HASH),the compact derivative's final DEF)
