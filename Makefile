@@ -54,11 +54,13 @@ all: ci-flow
 # equivalence, the floorplan and feed checks, the early sign-off on the placed layout, the
 # proofs and the four-state bench with their self-tests, for release 1.1's sources, the patched
 # copy of release 1.2, the 1,200 MHz grade and the compact derivative. They run in seven lanes
-# side by side, each lane one make after another, and every lane's log is printed once all
-# have ended.
+# side by side, each lane one make after another on two threads, so that the lanes keep within
+# the machine's 15 cores, and every lane's log is printed once all have ended. Placement gives
+# the same DEF on two threads as on eight, which the placement hashes hold.
 CI_LANES = release-sources eco-sources grade-sources release-flow grade-flow compact-flow proofs
 CI_LOGS = build/ci
-CI_SIGNOFF_JOBS = 4
+CI_THREADS = 2
+CI_SIGNOFF_JOBS = $(CI_THREADS)
 .PHONY: $(addprefix ci-,$(CI_LANES))
 ci-release-sources: signoff-sources
 ci-eco-sources: eco-signoff-sources
@@ -80,7 +82,8 @@ ci: build-folder
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); start=$$(date +%s); pids=""; \
 	for lane in $(CI_LANES); do \
 		( lane_start=$$(date +%s); \
-		  $(MAKE) --no-print-directory SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-$$lane > $(CI_LOGS)/$$lane.log 2>&1; \
+		  $(MAKE) --no-print-directory SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) THREADS=$(CI_THREADS) SIM_THREADS=$(CI_THREADS) \
+			ci-$$lane > $(CI_LOGS)/$$lane.log 2>&1; \
 		  status=$$?; echo "lane $$lane: exit $$status after $$(( $$(date +%s) - lane_start )) s" >> $(CI_LOGS)/$$lane.log; \
 		  exit $$status ) & pids="$$pids $$!"; \
 	done; \
