@@ -646,8 +646,9 @@ layers:
    64x64    208 pins / 28.0 um = 7.43 per um, x 0.3 = 2.23 um, 42 sites = 2.268 um
    128x64   210 pins / 33.6 um = 6.25 per um, x 0.3 = 1.88 um, 35 sites = 1.890 um
 
-Both macros take the larger 2.268 um, and the other sides keep 0.54 um (two
-rows). A channel between two macros, or between a macro and the core edge,
+Both macros take the larger 2.268 um. The row cut takes it on both the east
+and the west side, since its keep-out has one width in x, and the north and
+south sides keep 0.54 um (two rows). A channel between two macros, or between a macro and the core edge,
 that is narrower than 5.4 um gets a soft blockage, so that the placer leaves
 it to routing and buffers. The run 6 floorplan has no such channel.
 
