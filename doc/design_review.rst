@@ -108,11 +108,11 @@ bench's plusargs (``test=NAME``).
        hash and its figures, and sign-off's record lets figures move              build of release 1.3's commit, seen failing on a moved cell,    check-grade-place, with
        by 2%, so a change to a shared routing script would reroute the            beside the placement hash in the landing checks.                their self-tests
        released grade unnoticed.
-29     If 65% does not close, leaving the derivative inside make        high      In that case the derivative's sign-off moves to a target of     release run
-       signoff with pending rows makes every later release run fail,              its own outside make signoff.
+29     If 65% does not close, leaving the derivative inside make        high      In that case the derivative's sign-off moves to a target of     release run 23 (all three
+       signoff with pending rows makes every later release run fail,              its own outside make signoff.                                   passed, none open)
        since ``--release`` allows nothing open.
-30     The power hand-off would have said that the macros' share came   medium    The macro share is stated as the model's part plus the added    integration notes, Power
-       from the register-file models, but sign-off adds each macro's              26.4 mW (29.7 mW for the grade), with figures from the
+30     The power hand-off would have said that the macros' share came   medium    The macro share is stated as the model's part plus the added    integration notes, Block
+       from the register-file models, but sign-off adds each macro's              26.4 mW (29.7 mW for the grade), with figures from the          power (runs 19, 22, 23)
        ``macro_mw`` on top of the model's power. A cluster reading it             ``--record`` run that the release run repeats.
        would add 26.4 mW per block again (317 mW over twelve blocks),
        and a release commit cannot hold figures from a run made on

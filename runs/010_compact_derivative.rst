@@ -137,6 +137,36 @@ Hold repair added 4,299 cells (318.5 um2, 3.17% of the standard-cell area) again
 report (``views/compact/dawsonite_eva_hold.tsv``) splits them by class, domain and macro;
 the register files' inputs take 2,108 cells (1.65%).
 
+Record and release (runs 22 and 23)
+===================================
+
+Run 22 is a clean clone of commit ``e2c4a91`` with ``make compact-signoff
+SIGNOFF_ARGS=--record``: the derivative rebuilt from its sources, its views, hold report and
+final equivalence, then sign-off and the own checks. Every figure equalled run 21's::
+
+    SIGNOFF PASS dawsonite_eva_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every own check passed, the pin order check against release 1.2's abstract among them::
+
+    Signal pins on each edge, reference/candidate: north 209/209, east 65/65, south 209/209, west 162/162, all 645/645
+    abstract-order: PASS
+
+Run 23 is the release of all three layouts, a clean clone of commit ``15b047b`` with ``make
+signoff SIGNOFF_ARGS=--release``. Release 1.1's layout was rebuilt and passed its base check,
+release 1.2's change was carried on it, the 1,200 MHz grade's final DEF equalled release
+1.3's build, and each configuration passed with ``rebuilt``, ``record`` and ``goals``::
+
+    eco-base-check: PASS, the rebuilt base DEF equals release 1.1's (f09e0fba...)
+    SIGNOFF PASS dawsonite_eva_eco: 31 passed; not applicable: antenna, levels, faults
+    check-grade-final: PASS, build/dawsonite_eva_1200/6_final.def equals release 1.3's final layout
+    SIGNOFF PASS dawsonite_eva_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS dawsonite_eva_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+All 12 own checks passed on each of the three layouts, with the abstract comparison of the
+grade and the pin order check of the derivative. Each final netlist was proved equal to its
+RTL. The derivative's placed and final DEFs of run 23 hash to run 22's, and later commits hold
+them to those hashes (``make check-compact-place``, ``make check-compact-final``).
+
 What was not run
 ----------------
 

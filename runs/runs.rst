@@ -31,6 +31,7 @@ run  commit                  stage reached               WNS uclk SS  WNS evclk 
 20   0c99361                 release 1.3, SIGNOFF PASS   +4.5 ps      met           0    +9.1 ps FF shift   0         0    15,008 (59%)  009_1200_grade.rst
 21   f871777                 compact, sign-off, FAIL     +49.1 ps     met           0    +8.7 ps FF shift   not read  0    14,916 (70%)  010_compact_derivative.rst
 22   e2c4a91                 compact, SIGNOFF PASS       +49.1 ps     met           0    +8.7 ps FF shift   not read  0    14,916 (70%)  010_compact_derivative.rst
+23   15b047b                 release 1.4, SIGNOFF PASS   +49.1 ps     met           0    +8.7 ps FF shift   not read  0    14,916 (70%)  010_compact_derivative.rst
 ===  ======================  ==========================  ===========  ============  ===  =================  ========  ===  ============  =====================
 
 From run 3 on, WNS and hold are sign-off's figures on the extracted layout with propagated
@@ -43,4 +44,6 @@ is the flow's figure after the ECO stage, not sign-off's. Runs 19 and 20 signed 
 and their figures are the grade's; release 1.2's equal run 14's. Runs 21 and 22 are the compact
 derivative at 1,066 MHz in its smaller outline; run 21 failed only in ``record``, which had no
 row for it yet. The global route after timing repair left its overflow unread; the first
-global route had four single-track edges over, and detailed routing ended clean.
+global route had four single-track edges over, and detailed routing ended clean. Run 23 signed
+off all three layouts for release 1.4, and its figures are the derivative's; release 1.2's
+and the grade's equal runs 14 and 19.

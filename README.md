@@ -9,7 +9,9 @@ precise interrupt with a 32-bit record at the originating core when a count cros
 threshold. Thresholds, windows and counter readout go through a request/acknowledge
 register port on rclk. It is one flat ASAP7 block, signed off at SS and FF in the
 functional and scan shift modes. A second grade lays out the same RTL for uclk at 1,200 MHz
-in the same outline and with the same pins, so that either fills one slot of the cluster.
+in the same outline and with the same pins, so that either fills one slot of the cluster, and
+a compact derivative lays it out at 1,066 MHz in an outline 16.5% smaller, at 65% utilization,
+with the same pins in the same order on each edge.
 
 ![Routed block](runs/routed.png)
 
@@ -20,9 +22,67 @@ cores 0 to 7 lie in the north band and those of cores 8 to 15 in the south band,
 four counter stores stand east of the centre. `runs/placed.png` shows the placed cells
 coloured by unit, with the spare islands as white squares. The picture is the 1,066 MHz
 grade's; the 1,200 MHz grade's layout, with the same macros and trees, is
-`runs/grade_1200_routed.png`.
+`runs/grade_1200_routed.png`, and the compact derivative's is `runs/compact_routed.png`.
 
-## Release 1.3
+## Release 1.4
+
+Release 1.4 is commit `15b047b`. It adds the compact derivative to release 1.3: release 1.2's
+RTL (rtl/ with the patch set in `eco/`) laid out again at 1,066 MHz in a 3:2 outline at 65%
+utilization at the floorplan, a die of 182.790 x 123.120 um (22,505 um2, 16.5% under release
+1.2's), for a denser cluster floorplan. Its clocks, port budgets, macro power and limits are
+release 1.2's but for the die area. Every signal pin stands on release 1.2's edge, in release
+1.2's order along it, on its layer and at its size, scaled along the edge with the core. The
+block must sit at a stated place of the cluster's pad grid, and its views are in
+`views/compact/` under the same cell name (integration notes, Compact derivative). The first
+run with the new outline, pins, floorplan and spare settings met every target, with release
+1.1's flow otherwise unchanged (`runs/010_compact_derivative.rst`).
+
+All three layouts are released:
+
+| layout | uclk | die | sign-off configuration | views |
+|---|---|---|---|---|
+| release 1.2, 1,066 MHz | 937.5 ps | 201.258 x 133.920 um | `signoff/dawsonite_eva_eco.toml` | `views/` |
+| 1,200 MHz grade | 833.333 ps | 201.258 x 133.920 um | `signoff/dawsonite_eva_1200.toml` | `views/1200/` |
+| compact derivative | 937.5 ps | 182.790 x 123.120 um | `signoff/dawsonite_eva_compact.toml` | `views/compact/` |
+
+From a clean checkout of the release commit, `make signoff SIGNOFF_ARGS=--release` rebuilt
+release 1.1's layout, passed its base check, carried release 1.2's change, and gave
+**SIGNOFF PASS** for all three configurations: `signoff/dawsonite_eva_eco.toml` with 31
+checks passed, its frozen check against release 1.1's layout among them,
+`signoff/dawsonite_eva_1200.toml` with 30 and `signoff/dawsonite_eva_compact.toml` with
+30, each with `rebuilt`, `record` and `goals`. Every own check passed on all three
+layouts, the pin order check of the derivative among them (run 23 in `runs/runs.rst`, record
+`runs/010_compact_derivative.rst`). The grade's final DEF equalled release 1.3's build. Release
+1.4 changed scripts that the released layouts share only where their results stay the same,
+as the hashes of release 1.1's placement and of the grade's placed and final layouts show.
+Later commits change documents and run records, hold the derivative's own placed and final
+DEFs to hashes of its released build, and run the landing checks' lanes on two threads each;
+none changes a layout or a sign-off result.
+
+Block power at the workload, measured by sign-off at TT in functional mode from the bench's
+sustained workload (integration notes, Block power), in the record runs that the release run
+repeated:
+
+| layout | run | total | clock | sequential | combinational | macro: models + specification's power | leakage |
+|---|---|---|---|---|---|---|---|
+| release 1.2 | 19, 20, 23 | 153.4 mW | 6.4 mW | 12.8 mW | 1.9 mW | 105.9 + 26.4 mW | 2.7 mW |
+| 1,200 MHz grade | 19, 20, 23 | 167.4 mW | 7.1 mW | 14.0 mW | 2.1 mW | 114.5 + 29.7 mW | 2.7 mW |
+| compact derivative | 22, 23 | 153.4 mW | 6.4 mW | 12.8 mW | 1.9 mW | 105.9 + 26.4 mW | 2.7 mW |
+
+The totals already hold the specification's macro power, which the cluster must not add again.
+The register files' models are typical-only, so these figures are estimates.
+
+What the release leaves open is listed under Known weaknesses below, chiefly the acceptance of
+the abstracts by the cluster owner, the grade's thin setup margin on the trigger acknowledge
+input, and the derivative's pad grid place, which the parent must take.
+
+The previous releases are 1.3, commit `0c99361` (run 20, record `runs/009_1200_grade.rst`),
+the 1,200 MHz grade; 1.2, commit `9e29e5a` (run 15, record `runs/008_metal_only_change.rst`),
+the metal-only change of the register port; 1.1, commit `5ac82e9` (run 12, record
+`runs/007_spare_cells.rst`), with the spare cells; and 1.0, commit `beb69cb` (run 10, record
+`runs/006_hold_and_release.rst`). Each builds from its own commit.
+
+### Release 1.3
 
 Release 1.3 is commit `0c99361`. It adds the 1,200 MHz grade to release 1.2: release 1.2's
 RTL (rtl/ with the patch set in `eco/`) laid out again for uclk at 833.333 ps, in release
@@ -55,11 +115,6 @@ What the release leaves open is listed under Known weaknesses below, chiefly the
 of the abstract by the cluster owner and the grade's thin setup margin on the trigger
 acknowledge input.
 
-The previous releases are 1.2, commit `9e29e5a` (run 15, record
-`runs/008_metal_only_change.rst`), the metal-only change of the register port; 1.1, commit
-`5ac82e9` (run 12, record `runs/007_spare_cells.rst`), with the spare cells; and 1.0, commit
-`beb69cb` (run 10, record `runs/006_hold_and_release.rst`). Each builds from its own commit.
-
 ### Release 1.2
 
 Release 1.2 is commit `9e29e5a`. It changes the register port in metal alone on
@@ -84,17 +139,18 @@ changes no stage or result.
 
 ## Status
 
-A clean `make signoff SIGNOFF_ARGS=--record` at commit `0873f2b` gave **SIGNOFF PASS** for
-both grades (run 19 in `runs/runs.rst`): release 1.2's patched layout at 1,066 MHz with 30
-checks passed, `frozen` among them, after the base check against release 1.1's layout, and
-the 1,200 MHz grade with 29 passed. Every own check passed on both layouts, the comparison of
-the grade's abstract with release 1.2's among them (`runs/009_1200_grade.rst`). Release 1.2's
-figures equal run 14's and release 1.1's. The design is at its full size, `N_MATCH` = 4 with
-the 20 macros of the specification, and the RTL and outline are frozen as of commit `a0c83d7`
-(`runs/004_full_size_freeze.rst`); release 1.2's change to the RTL is the patch in `eco/`,
-and the grade lays out the same patched RTL. The committed hand-off views in `views/` are
-release 1.2's, those in `views/1200/` the grade's. Acceptance of the abstract by the cluster
-owner is still ahead. Release 1.3 (run 20) repeated every figure of run 19.
+All three layouts are signed off. The release run 23 (commit `15b047b`, clean checkout,
+`make signoff SIGNOFF_ARGS=--release`) gave **SIGNOFF PASS** for release 1.2's patched layout
+at 1,066 MHz (31 checks), the 1,200 MHz grade (30) and the compact derivative (30), and every
+own check passed on each. Their recorded figures come from run 19 (commit `0873f2b`, both
+grades) and run 22 (commit `e2c4a91`, the derivative), the clean sign-offs with `--record`,
+which the release run repeated. Release 1.2's figures equal run 14's and release 1.1's. The
+design is at its full size, `N_MATCH` = 4 with the 20 macros of the specification, and the
+RTL and release 1.1's outline are frozen as of commit `a0c83d7`
+(`runs/004_full_size_freeze.rst`); release 1.2's change to the RTL is the patch in `eco/`, and
+the grade and the derivative lay out the same patched RTL. The committed hand-off views in
+`views/` are release 1.2's, those in `views/1200/` the grade's and those in `views/compact/`
+the derivative's. Acceptance of the abstracts by the cluster owner is still ahead.
 
 | outline | value |
 |---|---|
@@ -104,6 +160,7 @@ owner is still ahead. Release 1.3 (run 20) repeated every figure of run 19.
 | macros | 16 `fakeregfile_64x64`, 4 `fakeregfile_128x64` |
 | spare cells | 1,692 in 60 islands, 190.5 um2, 1.89% of the standard-cell area (run 11); 2 used by release 1.2 (run 14) |
 | 1,200 MHz grade | 52,064 cells after synthesis, 54.3% utilization at the floorplan, 63,980 in the final layout with 1,748 spares (run 19) |
+| compact derivative | die 182.790 x 123.120 um, core 178.470 x 118.800 um; 51,319 cells after synthesis, 65.1% utilization at the floorplan, 62,702 in the final layout with 1,818 spares in 64 islands (run 22) |
 
 The specification estimated about 50,000 cells as placed before trial synthesis. The
 measured size at the planned four matchers is about 51,000 cells after synthesis and
@@ -115,32 +172,35 @@ The 1,066 MHz figures are from run 14 (commit `941f8e7`), the sign-off of releas
 patched layout, which the release run 15 (commit `9e29e5a`) repeated; each equals release
 1.1's (runs 11 and 12). The 1,200 MHz figures are from run 19 (commit `0873f2b`), the clean
 sign-off of both grades, which repeated run 17's, and the release run 20 (commit `0c99361`)
-repeated every one of them. The grade's limits are the same but for uclk (833.333 ps, 25 ps setup
-uncertainty) and the macro power behind its IR drop. Figures on paths through the register
+repeated every one of them. The compact derivative's figures are from run 22 (commit
+`e2c4a91`), its clean sign-off, which repeated run 21's; the release run 23 (commit `15b047b`)
+repeated them, and the own checks' figures are run 22's. The grade's limits are the same but
+for uclk (833.333 ps, 25 ps setup uncertainty) and the macro power behind its IR drop, and
+the derivative's but for the die area. Figures on paths through the register
 files, the macro power and the IR drop rest on the macros' typical-only views and are
 estimates.
 
-| target | limit | 1,066 MHz (release 1.2) | 1,200 MHz grade | measured by |
-|---|---|---|---|---|
-| setup, func, SS / FF | 0 ps | +38.2 / +194.0 ps | +4.5 / +99.4 ps | sign-off |
-| hold, func, SS / FF | 0 ps | +32.4 / +9.7 ps | +34.0 / +11.3 ps | sign-off |
-| setup, shift, SS | 0 ps | +4.27 ns | +4.24 ns | sign-off |
-| hold, shift, SS / FF | 0 ps | +15.8 / +9.7 ps | +19.3 / +9.1 ps | sign-off |
-| hold buffers | < 10% of standard-cell area | 3.59% (361 um2, 4,942 cells) | 3.62% (367 um2, 5,061 cells) | own check |
-| uclk insertion delay / skew | 350 / 80 ps | 261 ps latest, 245 mean / 33.2 ps | 258 ps latest, 246 mean / 24.7 ps | own check |
-| evclk insertion delay / skew | 350 / 80 ps | 208 ps latest, 203 mean / 8.7 ps | 210 ps latest, 204 mean / 10.7 ps | own check |
-| skew across the 16 interrupt registers | 30 ps | 0.2 ps | 0.5 ps | own check |
-| time-base bit-to-bit skew to the first stage | 100 ps | uclk 37.6, evclk 50.1 ps | uclk 47.6, evclk 48.1 ps | own check |
-| SLVT share | 32% of cells | 4.2% | 6.7% | own check |
-| tree output to interrupt pin | 9 uclk cycles | 7 | 7 | own check |
-| merged events per 1,000 uclk cycles | at least 1,000 | 1,000 | 1,000 (bench at 833.333 ps) | bench, workload run |
-| static IR drop per rail | 3% | 1.65% (11.5 mV) | 1.78% (12.5 mV) | sign-off |
-| port register skew | 30 ps | 12.2 ps | 11.7 ps | sign-off |
-| DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | sign-off |
-| utilization at the floorplan | 54% | 54.0% | 54.3% | own check |
-| die area | at most 26,953 um2 | 26,952 um2 | 26,952 um2 | sign-off, goals |
-| pins and outline against release 1.2's abstract | equal | (the reference) | 647 of 647 pins equal | own check |
-| timing models against flat timing, every port | 5 ps, or 1% of the period for late figures | within 6.7 ps late, 2.5 ps early | within 6.9 ps late, 2.0 ps early | own check |
+| target | limit | 1,066 MHz (release 1.2) | 1,200 MHz grade | compact derivative | measured by |
+|---|---|---|---|---|---|
+| setup, func, SS / FF | 0 ps | +38.2 / +194.0 ps | +4.5 / +99.4 ps | +49.1 / +198.7 ps | sign-off |
+| hold, func, SS / FF | 0 ps | +32.4 / +9.7 ps | +34.0 / +11.3 ps | +34.0 / +11.5 ps | sign-off |
+| setup, shift, SS | 0 ps | +4.27 ns | +4.24 ns | +4.32 ns | sign-off |
+| hold, shift, SS / FF | 0 ps | +15.8 / +9.7 ps | +19.3 / +9.1 ps | +16.3 / +8.7 ps | sign-off |
+| hold buffers | < 10% of standard-cell area | 3.59% (361 um2, 4,942 cells) | 3.62% (367 um2, 5,061 cells) | 3.17% (319 um2, 4,299 cells) | own check |
+| uclk insertion delay / skew | 350 / 80 ps | 261 ps latest, 245 mean / 33.2 ps | 258 ps latest, 246 mean / 24.7 ps | 253 ps latest, 236 mean / 30.9 ps | own check |
+| evclk insertion delay / skew | 350 / 80 ps | 208 ps latest, 203 mean / 8.7 ps | 210 ps latest, 204 mean / 10.7 ps | 210 ps latest, 204 mean / 11.5 ps | own check |
+| skew across the 16 interrupt registers | 30 ps | 0.2 ps | 0.5 ps | 0.2 ps | own check |
+| time-base bit-to-bit skew to the first stage | 100 ps | uclk 37.6, evclk 50.1 ps | uclk 47.6, evclk 48.1 ps | uclk 36.9, evclk 47.0 ps | own check |
+| SLVT share | 32% of cells | 4.2% | 6.7% | 3.7% | own check |
+| tree output to interrupt pin | 9 uclk cycles | 7 | 7 | 7 | own check |
+| merged events per 1,000 uclk cycles | at least 1,000 | 1,000 | 1,000 (bench at 833.333 ps) | 1,000 | bench, workload run |
+| static IR drop per rail | 3% | 1.65% (11.5 mV) | 1.78% (12.5 mV) | 1.73% (12.1 mV) | sign-off |
+| port register skew | 30 ps | 12.2 ps | 11.7 ps | 11.7 ps | sign-off |
+| DRC, LVS, router markers | none | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off |
+| utilization at the floorplan | 54% | 54.0% | 54.3% | 65.1% (target 65%) | own check |
+| die area | at most 26,953 um2 | 26,952 um2 | 26,952 um2 | 22,505 um2 (at most 22,550 um2) | sign-off, goals |
+| pins and outline against release 1.2's abstract | equal | (the reference) | 647 of 647 pins equal | 645 of 645 signal pins on the same edge, in the same order, layer and size | own check |
+| timing models against flat timing, every port | 5 ps, or 1% of the period for late figures | within 6.7 ps late, 2.5 ps early | within 6.9 ps late, 2.0 ps early | within 6.0 ps late, 2.0 ps early | own check |
 
 ## Using the repository
 
@@ -174,7 +234,8 @@ proofs lane the longest, the others 317 to 383 s). One after another, the checks
   1.2 on it and the hand-off views, the equivalence of the patched netlist with release 1.2's
   RTL, the whole sign-off of the patched layout (`signoff/dawsonite_eva_eco.toml`) in both
   modes at SS, TT and FF, then `make own-checks` on it, and then `make grade-signoff` for the
-  1,200 MHz grade. Add `SIGNOFF_ARGS=--record` after a change that moves the figures.
+  1,200 MHz grade and `make compact-signoff` for the compact derivative. Add
+  `SIGNOFF_ARGS=--record` after a change that moves the figures.
 - `make eco-sources`, `make eco-synth`: the patched copy of the RTL and tests in
   `build/dawsonite_eva/eco/src`, and its synthesis.
 - `make eco-cones`, `make eco-metal`, `make eco-gds`, `make eco-views`, `make eco-handoff`:
@@ -212,6 +273,22 @@ proofs lane the longest, the others 317 to 383 s). One after another, the checks
 - `make check-abstract-match`, `make check-base-place` and their self-tests: the grade's
   abstract against release 1.2's in outline and pins, and release 1.1's placed DEF against
   its committed hash (`grade/base_place.sha256`).
+- `make compact-place`, `make compact-finish`, `make compact-views` and the other `compact-`
+  stages: the compact derivative in `build/dawsonite_eva_compact/`, the same stages as
+  `make COMPACT=1 place` and so on, with the settings of `compact/settings.mk`.
+  `make compact-sources` writes its sources, release 1.2's patched copy at 1,066 MHz.
+- `make compact-signoff`: a clean rebuild of the derivative, its views and hold report, the
+  equivalence of its final netlist with release 1.2's RTL, the sign-off of
+  `signoff/dawsonite_eva_compact.toml` and the own checks on it at 65%, the pin order check
+  among them. `make signoff` runs it after the 1,200 MHz grade's.
+- `make compact-handoff`: copies the derivative's views and hold report into `views/compact/`.
+- `make check-abstract-order` and its self-test: the derivative's placed DEF or abstract
+  against release 1.2's abstract, pin by pin, for edge, order along the edge, layer and size.
+- `make compact-power-feeds`, `make compact-check-feeds`: the derivative's supply feeds from
+  its place on the pad grid, and their check.
+- `make check-grade-place`, `make check-grade-final` and their self-tests: the 1,200 MHz
+  grade's placed and final DEFs against the hashes of release 1.3's build
+  (`grade/grade_place.sha256`, `grade/grade_final.sha256`). `make signoff` runs the second.
 - `make eco-signoff-sources`, `make eco-proofs`, `make eco-bench-selftest`,
   `make eco-bench-four-state` and their self-tests: the same landing checks on release 1.2's
   patched copy. Its bench and proofs must fail on release 1.1's acknowledge.
@@ -233,9 +310,14 @@ equivalence tools named in `tools/README.rst`, which also says which tool runs e
   of the register port's handshake
 - `eco/`: release 1.2's change (the RTL and test patches, the patch's gates, the base
   layout's hash and the make include of its stages)
-- `grade/`: the 1,200 MHz grade's make include, its design-file writer and the hash of
-  release 1.1's placement; `views/1200/`: the grade's hand-off views and hold report,
-  generated by `make grade-handoff`; `signoff/dawsonite_eva_1200.toml`: its sign-off
+- `grade/`: the 1,200 MHz grade's make include, its design-file writer and the hashes of
+  release 1.1's placement and of release 1.3's placed and final layout; `views/1200/`: the
+  grade's hand-off views and hold report, generated by `make grade-handoff`;
+  `signoff/dawsonite_eva_1200.toml`: its sign-off
+- `compact/`: the compact derivative's make include and layout settings; `views/compact/`:
+  its hand-off views and hold report, generated by `make compact-handoff`;
+  `signoff/dawsonite_eva_compact.toml` and `signoff/dawsonite_eva_compact.feeds.toml`: its
+  sign-off and supply feeds
 
 ## Known weaknesses and what was not done
 
@@ -308,4 +390,19 @@ equivalence tools named in `tools/README.rst`, which also says which tool runs e
 - The grade's spare islands follow its own placed logic: 1,748 spares against release 1.2's
   1,692, listed in `views/1200/dawsonite_eva_spares.tsv`. A metal-only change made on one
   grade has to be made again on the other.
-- Acceptance of the abstract by the cluster owner is outside this repository.
+- The compact derivative needs the parent to place it at a stated point of the cluster's pad
+  grid (integration notes, Compact derivative). The early IR estimate at that place read
+  3.04% on VSS at the north-west queue macro, over the 3% limit; sign-off's routed figure is
+  1.73% (run 22). The estimate, not sign-off, is the conservative one, but the corner queue
+  macros are the derivative's weakest supply point.
+- In the derivative the route stage's global route after timing repair stored no congestion
+  markers, and its report repeats the first route's four, so the overflow after repair was not
+  read; detailed routing ended with no violation (run 21).
+- The derivative's spare islands follow its own placed logic and start at least 17 um from the
+  north and south edges: 1,818 spares in 64 islands (2.05% of the standard-cell area, against
+  1.89% in release 1.1), listed in `views/compact/dawsonite_eva_spares.tsv`. A metal-only
+  change made on one layout has to be made again on each of the others.
+- The compact derivative's placed and final DEFs are held to hashes of its released build,
+  like the 1,200 MHz grade's and release 1.1's, so a rebuild that differs in any byte fails.
+- Acceptance of the abstract by the cluster owner is outside this repository, for each of the
+  three layouts.
