@@ -219,13 +219,17 @@ checks, the bench in four states, the handshake proofs and the mutant tests on r
 patched copy, each with its self-test on release 1.1's acknowledge, and the cone
 comparison's self-test. For the 1,200 MHz grade it runs the source checks with the bench at
 833.333 ps, the whole bench list in four states at that clock with its self-test, the flow
-through placement with the floorplan check, the early IR estimate, the equivalence of the
-placed netlist and the early sign-off, and the comparison of the two committed abstracts with
-its self-test. The checks run in six lanes side by side
-(`build/ci/*.log`). On a clean clone of commit `d6dc860` with an empty HOME, on 15 cores
-and nothing else running, `.ci/run` took 6.9 minutes, of which the lanes took 412 s (the
-proofs lane the longest, the others 317 to 383 s). One after another, the checks of release
-1.2 alone had taken 19.3 minutes (`runs/009_1200_grade.rst`).
+through placement with its placement hash against release 1.3's and the floorplan check, the
+early IR estimate, the equivalence of the placed netlist and the early sign-off, and the
+comparison of the two committed abstracts with its self-test. For the compact derivative it
+runs the flow through placement with its placement hash, the floorplan check at 65%, the pin
+order check against release 1.2's abstract, its own feed check, the early IR estimate, the
+equivalence of the placed netlist, the early sign-off and the lock check, each check with its
+self-test, and checks that its design file equals release 1.2's copy, on which the other
+source checks already run. The checks run in seven lanes side by side, each on two threads
+(`build/ci/*.log`). On a clean clone of commit `ee26f3d` with an empty HOME, on 15 cores and
+nothing else running, `.ci/run` took 8.5 minutes, of which the lanes took 507 s (the release
+flow lane the longest, the others 405 to 469 s), with a load average of at most 13.2.
 
 - `make place`, `make cts`, `make route`, `make eco`, `make gds`: the layout in `build/dawsonite_eva/`,
   each stage kept until the content of its inputs changes. `build/` may be a link to a
