@@ -514,5 +514,7 @@ them used.
 Open items
 ==========
 
-- The abstract has not yet been accepted by the cluster owner.
+- The abstract has not yet been accepted by the cluster owner, for any of the three layouts.
+- The compact derivative's place on the pad grid (Compact derivative) is a requirement on the
+  parent that the cluster owner has not yet confirmed.
 - Mutant 12 of the sign-off draw survives the bench (README, Known weaknesses).

@@ -61,10 +61,20 @@ all    29.7%, 22 edges over       35.1%, 4 edges over
 =====  =========================  =========================
 
 The demand fell by 4.5%, against the 8.9% that the plan assumed, so each layer came out a
-point or two above the plan's estimate. The four edges over capacity were single tracks,
-two on M3/M7 (vertical) and two on M4/M6 (horizontal), and the tightest gcell group, at
-(166.4, 65.0) um beside the trigger unit, was at 104% of what detailed routing can fill, on
-0.1% of the die. Release 1.2 had 22 edges over, all horizontal. The route stage's global
+point or two above the plan's estimate. The congestion report holds the whole map of edges
+over capacity, four gcells, each one track over:
+
+=========================  ==========  ==================  ================================
+gcell (um)                 direction   usage / capacity    place
+=========================  ==========  ==================  ================================
+(99.18, 25.65)             horizontal  7 / 6               south band, between two queues
+(99.18, 30.21)             horizontal  24 / 23             top of the south band
+(135.09, 45.03)            vertical    9 / 10 (adjusted)   below the counter macros
+(170.43, 66.12)            vertical    28 / 27             trigger unit, east edge
+=========================  ==========  ==================  ================================
+
+The tightest gcell group, at (166.4, 65.0) um beside the trigger unit, was at 104% of what
+detailed routing can fill, on 0.1% of the die. Release 1.2 had 22 edges over, all horizontal. The route stage's global
 route after repair stored no new markers, and its report kept the first route's four, so
 the overflow after repair was not read. Detailed routing ended with no violation.
 
@@ -128,6 +138,22 @@ The routed layout with its clock trees (``make compact-picture-routed``, run 21)
 narrower tiles, and the centre band is 10.8 um lower.
 
 .. image:: compact_routed.png
+
+Clock trees
+-----------
+
+The own clock checks at SS in functional mode (run 22, equal to run 21):
+
+======================================  =====================  =====================
+figure                                  release 1.2 (run 14)   compact (run 22)
+======================================  =====================  =====================
+uclk latest, mean, skew                 261, 245, 33.2 ps      253, 236, 30.9 ps
+evclk latest, mean, skew                208, 203, 8.7 ps       210, 204, 11.5 ps
+skew across the 16 interrupt registers  0.2 ps                 0.2 ps
+time-base skew, uclk and evclk          37.6, 50.1 ps          36.9, 47.0 ps
+======================================  =====================  =====================
+
+The uclk tree is 8 ps shorter at its latest sink in the smaller core, as the plan expected.
 
 Hold cells
 ----------
