@@ -31,7 +31,8 @@ Cores and credits
   so a core holds no credits after that reset.
 - A core leaves its reset within 8 evclk cycles of the block.
 - A core sends a packet only while it holds a credit. A packet sent without
-  one is dropped and counted, and is not an error of the block.
+  one is merged while its queue has room and is otherwise dropped and
+  counted. It is not an error of the block.
 
 Resets
 ------

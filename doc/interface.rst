@@ -50,8 +50,10 @@ A packet is event ID (bits 23 to 16), count delta (15 to 4) and flags
 
 - After ``evclk_rst_n`` rises, the block grants no credit for 16 evclk
   cycles, counted from the end of its internal reset.
-- ``ev_credit[i]`` high for one evclk cycle grants one credit to core i. At
-  most one credit is granted per cycle.
+- ``ev_credit[i]`` high for one evclk cycle grants one credit to core i.
+  Outside that wait and a flush, one credit is granted in every cycle in
+  which the core's credits outstanding plus its queue entries are fewer than
+  64, so after an evclk reset the 64 credits come in consecutive cycles.
 - Core i may set ``ev_valid[i]`` for one cycle, with ``ev_data`` for that
   core, only while it holds a credit. Each packet spends one credit.
 - The block never has more credits outstanding than free queue entries (64 in
@@ -84,7 +86,8 @@ Conflicts:
 - An acknowledge while the count is zero is ignored, also when a trigger
   for that core comes at the same edge, which then makes the count 1.
 - A trigger at a count of 15 sets the core's sticky overflow flag, and the
-  count stays 15.
+  count stays 15, unless an acknowledge for that core comes at the same edge,
+  which leaves the count at 15 and the flag unchanged.
 - While uclk is in reset ``trig_irq`` and ``trig_record_valid`` are 0 and
   ``trig_ack`` is ignored.
 
@@ -122,9 +125,11 @@ Conflicts:
   the block starts no request until the uclk side has dropped its
   acknowledge, and the first request after that executes normally.
 - A request that ends without ``reg_ack`` (a counter read withdrawn while it
-  waits) may still be executed and acknowledged inside the block. The master
-  keeps ``reg_req`` low for at least two rclk cycles before it starts the next
-  request, or that request can take the old acknowledge.
+  waits) may still be executed and acknowledged inside the block.
+  ``reg_ack`` can then be high for one rclk cycle after ``reg_req`` falls,
+  and the master ignores it. The master keeps ``reg_req`` low for at least
+  two rclk cycles before it starts the next request, or that request can take
+  the old acknowledge.
 - A request meeting an evclk reset executes normally.
 
 Release 1.1 behaved otherwise: a uclk reset after ``reg_ack`` had risen
@@ -145,7 +150,7 @@ address                         access  content
 0x0003 MERGED_COUNT             R       merged-event counter at the last snapshot
 0x0004 CYCLE_COUNT              R       uclk cycle counter at the last snapshot
 0x0010 + c  DROP_COUNT          R       bits 7:0 packets dropped at core c, saturating at 255
-0x0020 + c  TRIG_STATUS         RW      bits 3:0 pending count of core c, bit 8 overflow (write 1 to bit 8 clears it)
+0x0020 + c  TRIG_STATUS         RW      bits 3:0 pending count of core c (writes ignored), bit 8 overflow (write 1 to bit 8 clears it)
 0x1000 + 16m  CONTROL           RW      bit 0 enable, bit 1 cross-core mode, bit 2 add count delta,
                                         bits 12:8 bucket shift, bit 16 clear (write 1) / sweep busy (read)
 0x1001 + 16m  A_SELECT          RW      bits 7:0 ID value, 15:8 ID mask, 19:16 flags value, 23:20 flags mask
@@ -165,10 +170,14 @@ Configuration rules:
 - A matcher's registers other than CONTROL's enable bit are written only while
   it is disabled. While it is enabled such writes are ignored, and a CONTROL
   write takes only bit 0.
-- Every accepted write to a matcher's registers clears its last-A valid bits.
+- Every CONTROL write, and every accepted write to a matcher's other
+  registers, clears its last-A valid bits. A CONTROL write that leaves the
+  enable at 1 therefore clears them too.
 - The enable bit cannot be set while the matcher's clear sweep runs, which
   it does for 128 uclk cycles after a uclk reset and after a clear command.
-  The clear command is ignored while the matcher is enabled.
+  The clear command is ignored while the matcher is enabled. A clear command
+  while a sweep runs starts one more sweep when it ends, and the busy bit
+  stays set until that sweep ends.
 - HORIZON is written only while no event is in flight between a port and its
   queue's leaf. A write while traffic flows can let a floor pass an event, so
   merged order is then not guaranteed.

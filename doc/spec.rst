@@ -81,10 +81,10 @@ bits     field
 
 A core may send a packet (``ev_valid`` high for one evclk cycle) only while it
 holds a credit, and each packet spends one. ``ev_credit`` is a one-cycle pulse
-that grants one credit, at most one per cycle. The ingress unit counts the
-credits outstanding and grants another only while the credits outstanding
-plus the entries in its queue are fewer than 64, so it never grants more
-than the free slots. The queue occupancy seen by the write side is the write
+that grants one credit. The ingress unit counts the credits outstanding and
+grants one credit in every cycle in which the credits outstanding plus the
+entries in its queue are fewer than 64, so it never grants more than the
+free slots. The queue occupancy seen by the write side is the write
 pointer minus the synchronized read pointer, which can only overstate it.
 
 A packet is written into the queue one cycle after its port register loads,
@@ -195,14 +195,14 @@ Horizon
 -------
 
 The horizon (16 bits, reset value 32) must cover the longest time from the
-sampling of a stamp to the write pointer being seen by the read side, plus
+sampling of a stamp to the write pointer being seen by the read side, less
 the lag of uclk time behind the pin. That is 4 evclk cycles to the port
 register, 1 to the write, 3 uclk cycles through the pointer synchronizer and
-1 to the empty test, about 9.4 ns, against 2 uclk cycles of lag. At one step
-per 937.5 ps this is at most 11 steps, and the reset value leaves a margin of
-21 steps. A slower time base needs fewer steps. The horizon may be written
-only while no event is in flight between a port and its leaf, because a lower
-horizon could let a floor pass such an event.
+1 to the empty test, 10.0 ns, less 2 uclk cycles of lag, so 8.1 ns. At one
+step per 937.5 ps this is at most 9 steps, and the reset value leaves a
+margin of 23 steps. A slower time base needs fewer steps. The horizon may be
+written only while no event is in flight between a port and its leaf,
+because a lower horizon could let a floor pass such an event.
 
 Matchers
 ========
@@ -228,8 +228,9 @@ Last-A table
 
 The table holds, for each core, the stamp and a valid bit of the core's last A
 event, and one more entry for the last A event of any core in the mask (17
-entries). A valid bit is cleared by a uclk reset, by every accepted write to
-the matcher's registers, and by the ageing sweep.
+entries). A valid bit is cleared by a uclk reset, by every CONTROL write and
+every accepted write to the matcher's other registers, and by the ageing
+sweep.
 
 The ageing sweep tests one entry per cycle, in turn, against the merged time
 and clears it when (merged time - stamp) is greater than the window. Every
@@ -299,14 +300,17 @@ Counter clearing
 After a uclk reset each matcher sweeps its store to zero, one word per cycle
 (128 cycles), and its enable cannot be set until the sweep ends. A clear
 command to a disabled matcher starts the same sweep, once its pipeline is
-empty. The control register shows the sweep as busy.
+empty. A clear command while a sweep runs starts one more sweep when it ends.
+The control register shows the sweep as busy until the last sweep ends.
 
 Counter readout
 ---------------
 
 A counter is read through the register port. The uclk side uses the matcher's
 read port only in a cycle in which no update reads it, takes the same-address
-forward as M4 does, and never stalls the merge. If no free cycle comes within
+forward as M4 does, and never stalls the merge. Only a B event that pairs
+with a valid A entry within the window reads the store. A B event without
+such a pair takes no cycle from the readout. If no free cycle comes within
 64 uclk cycles the read completes with the busy bit set and no count, so that
 software can disable the matcher and retry. Software that needs a bounded
 readout time disables the matcher first. A read that is still waiting is
@@ -339,7 +343,9 @@ Each core has a pending count (4 bits) of triggers not yet acknowledged. A
 trigger adds one and a ``trig_ack[c]`` pulse removes one, and both in one
 cycle leave it unchanged. An acknowledge at a count of zero is ignored,
 also when a trigger comes in the same cycle, which then makes the count 1. A
-trigger at 15 leaves the count at 15 and sets the core's sticky overflow flag.
+trigger at 15 leaves the count at 15 and sets the core's sticky overflow flag,
+unless an acknowledge for that core comes at the same edge, which leaves the
+count at 15 and the flag unchanged.
 ``trig_irq[c]`` is high while the count is not zero. ``trig_ack`` is
 registered at the pin, so an acknowledge sampled at edge m acts at edge m+1
 with a trigger that reaches T2 at the same edge. The 16 irq registers sit
